@@ -198,6 +198,6 @@ check-floorplan: check-floorplan-port_engine
 
 # The check must fail on a partition with a mirrored and moved SRAM, on one
 # whose core is a row short of the derived outline, and on a top with a cell
-# in a channel.
+# in a channel or one off the lane paths in the south band.
 check-floorplan-test: $(BUILD)/port_engine/placed.odb $(BUILD)/ntg_top/placed.odb
 	cd $(ROOT) && BUILD=$(BUILD) sh tests/cases/floorplan/run.sh

@@ -284,7 +284,7 @@ if {$level eq "ntg_top"} {
     }
 
     # Plain channels. No top cell lies between or beside the partitions, and
-    # in the south band below them only cells on a lane port's net.
+    # in the south band below them only cells on a lane path.
     set partition_boxes [lmap entry [lsort -integer -index 1 $ordered] {[lindex $entry 2] getBBox}]
     set regions {}
     set west [$core xMin]
@@ -295,6 +295,34 @@ if {$level eq "ntg_top"} {
     set band_top [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box yMin}]]
     set strip_bottom [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box yMax}]]
     lappend regions [list $west $band_top [$core xMax] $strip_bottom]
+    # Lane paths: the cells on each lane port's net and on every buffer,
+    # inverter or delay chain from it. Repair puts the lane ports' fanout and
+    # hold buffers in the band (run signoff-3: 156 such buffers).
+    set lane_cells [dict create]
+    set queue {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^lane[0-3]_} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    set seen_nets [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen_nets [$net getName]]} continue
+        dict set seen_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            dict set lane_cells [$inst getName] 1
+            if {![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]]} continue
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next ne "NULL" && [$next getSigType] ni {POWER GROUND}} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+
     set in_channels {}
     set in_band {}
     foreach inst [$block getInsts] {
@@ -307,26 +335,14 @@ if {$level eq "ntg_top"} {
                 break
             }
         }
-        if {[$box yMin] < $band_top} {
-            set on_lane 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                foreach bterm [$net getBTerms] {
-                    if {[regexp {^lane[0-3]_} [$bterm getName]]} {
-                        set on_lane 1
-                    }
-                }
-            }
-            if {!$on_lane} {
-                lappend in_band [$inst getName]
-            }
+        if {[$box yMin] < $band_top && ![dict exists $lane_cells [$inst getName]]} {
+            lappend in_band [$inst getName]
         }
     }
     check plain_channels [expr {[llength $in_channels] == 0}] \
         "[llength $in_channels] top cells between or beside the partitions[expr {[llength $in_channels] ? ": [join [lrange $in_channels 0 4] {, }]" : ""}]"
     check south_band [expr {[llength $in_band] == 0}] \
-        "[llength $in_band] cells below the partitions off the lane ports[expr {[llength $in_band] ? ": [join [lrange $in_band 0 4] {, }]" : ""}]"
+        "[llength $in_band] cells below the partitions off the lane paths[expr {[llength $in_band] ? ": [join [lrange $in_band 0 4] {, }]" : ""}]"
 
     # The top's logic lives in its strip above the partitions, so its
     # utilization is also taken over the strip alone.

@@ -28,4 +28,5 @@ check_case() {
 check_case port_engine mirrored_sram "FAIL orientation:" "FAIL keepout:"
 check_case port_engine short_core "FAIL outline"
 check_case ntg_top cell_in_channel "FAIL plain_channels"
+check_case ntg_top cell_in_band "FAIL south_band"
 echo "check_floorplan failed every bad database as it must"
