@@ -90,7 +90,8 @@ $(eval $(call stage,port_engine,abstract,$(FLOW_DIR)/scripts/abstract.tcl,$(BUIL
 # trial tree, so that the top can be checked early.
 PARTITION_SOURCE ?= final
 VIEWS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/port_engine/port_engine_$(corner).lib)
-$(BUILD)/port_engine/port_engine_%.lib: $(BUILD)/port_engine/$(PARTITION_SOURCE).odb $(FLOW_DIR)/scripts/view.tcl
+$(eval $(call stamp,$(BUILD)/port_engine/view.stamp,$(FLOW_DIR)/scripts/view.tcl $(FLOW_DIR)/scripts/setup.tcl $(wildcard $(ROOT)/constraints/*.sdc) $(GRADE),$(GRADE)))
+$(BUILD)/port_engine/port_engine_%.lib: $(BUILD)/port_engine/$(PARTITION_SOURCE).odb $(BUILD)/port_engine/view.stamp
 	cd $(ROOT) && LEVEL=port_engine STAGE=$(PARTITION_SOURCE) CORNER=$* $(OPENROAD) $(FLOW_DIR)/scripts/view.tcl > $(BUILD)/port_engine/view_$*.log 2>&1 \
 	  || { tail -30 $(BUILD)/port_engine/view_$*.log; exit 1; }
 $(BUILD)/port_engine/port_engine.lef: $(VIEWS) ;
@@ -107,7 +108,8 @@ $(eval $(call stage,ntg_top,placed,$(FLOW_DIR)/scripts/place.tcl,$(BUILD)/ntg_to
 # extracted wires is routed again. Its result is extracted once more for an
 # ECO of the slew and capacitance misses left, before the final views.
 define extraction
-$(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(2).odb $(FLOW_DIR)/scripts/extract.tcl
+$(eval $(call stamp,$(BUILD)/$(1)/extract_$(2).stamp,$(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/port_engine/settings.tcl $(wildcard $(ROOT)/constraints/*.sdc) $(GRADE),$(GRADE)))
+$(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/extract_$(2).stamp
 	cd $(ROOT) && LEVEL=$(1) STAGE=$(2) $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl > $(BUILD)/$(1)/extract_$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/extract_$(2).log; exit 1; }
 	@grep -h "^RESULT" $(BUILD)/$(1)/extract_$(2).log || true
