@@ -146,6 +146,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; functional mode holds the scan enable and test mode low"
 
+[[retimed]]
+registers = ["*tc_time", "*tc_send_value"]
+reason = "synthesis merges tc_send_value into tc_time, which the timecode unit loads with the same value at every tick and resets alike"
+
 # RESETS
 
 [[crossing]]
