@@ -70,12 +70,14 @@ derates unless stated.
   its floor without cloning clock gates.
 - The trunk check fails at both levels: clock wires below Metal4 longer than the 6 um pin drop,
   where the router joins neighbouring clock gates on Metal2 and Metal3.
-- The top's rtl check, first run in signoff-3, does not prove 231 registers, 7 outputs and 37
-  partition inputs equal to the RTL, while equiv proves the final netlist equal to the
-  synthesized one; the cause is not found.
-- The top's floorplan check fails on `south_band` after placement (signoff-3): 156 buffers of the
-  lane paths' fanout trees sit in the south band, where the check admits only cells on a lane
-  port's own net.
+- The top's rtl check fails only on the 8 scan_in pins of u_port0, as equiv does below. Synthesis
+  keeps one register for tc_time and tc_send_value, which always hold the same value, and the
+  check had paired them by name; with both listed as retimed, every output, register and reset of
+  signoff-3's top is proved against the RTL.
+- The floorplan check admits in the top's south band the cells of the lane paths, the port's net
+  and every buffer, inverter or delay chain from it, as the plan allows. Signoff-3's placed top
+  then passes (156 lane fanout and hold buffers sit there), and a strip flop moved into the band
+  fails it.
 - The top's equiv fails only on u_port0's scan_in pins, which the proof cannot see the partition
   ignore in functional mode. This stays open as a tool row; the partition's own equiv (with
   scan_en low) and the top's scan shift simulation stand in for it.
