@@ -40,6 +40,44 @@ lock_cells $block
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
 global_route -start_incremental
 repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# DETOURED NETS
+# repair_design buffers a net along its Steiner tree, so a net whose route
+# detours far from that tree keeps its miss: in run trial-12 u_rules/_4595_
+# joined two pins 92 um apart with about 560 um of wire round a crowded
+# column (0.10 pF, 1.46 ns at slow), and repair_design left it as it was.
+# Each net still over its slew or capacitance limit on the extracted wires
+# gets a buffer beside its driver, which then drives the detoured wire.
+set detour_buffer sg13g2_buf_4
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set left_report [utl::teeStringEnd]
+set detoured [dict create]
+foreach line [split $left_report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [dict exists $clock_nets $net_name]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set detoured $net_name $iterm
+        }
+    }
+}
+set detour_count 0
+dict for {net_name iterm} $detoured {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -buffer_cell $detour_buffer -net $net_name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_detour_$detour_count
+    puts "RESULT $level eco detour_buffer eco_detour_$detour_count on $net_name"
+    incr detour_count
+}
+puts "RESULT $level eco detoured_nets $detour_count"
 legalize_changed_cells $block
 set touched [touched_nets $block]
 puts "RESULT $level eco rerouted_nets [dict size $touched]"
