@@ -41,14 +41,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-M
 global_route -start_incremental
 repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
-# DETOURED NETS
+# DETOURED AND LONG NETS
 # repair_design buffers a net along its Steiner tree, so a net whose route
 # detours far from that tree keeps its miss: in run trial-12 u_rules/_4595_
 # joined two pins 92 um apart with about 560 um of wire round a crowded
-# column (0.10 pF, 1.46 ns at slow), and repair_design left it as it was.
-# Each net still over its slew or capacitance limit on the extracted wires
-# gets a buffer beside its driver, which then drives the detoured wire.
+# column (0.10 pF, 1.46 ns at slow). Nor does it judge the slew at an output
+# port, where a port buffer placed by its flop drives the wire across the
+# partition (signoff-4: cpl_out_data[36], 1.9 mm). Sign-off also reads the
+# slow corner with 1.12 times the extracted capacitance, which the flow's
+# nominal extraction leaves out (0.79 ns here, 0.876 ns in sign-off), so
+# nets are judged against the limit divided by that factor. Each net over it
+# gets a buffer, halfway to its load when it has one, else beside its driver.
+set max_slew_ns 0.8            ;# the SDC's limit
+set signoff_cap_factor 1.12
 set detour_buffer sg13g2_buf_4
+set_max_transition [expr {$max_slew_ns / $signoff_cap_factor}] [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set left_report [utl::teeStringEnd]
@@ -56,25 +63,46 @@ set detoured [dict create]
 foreach line [split $left_report "\n"] {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
-    set net_name [get_full_name [get_nets -of_objects $pin]]
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [dict exists $clock_nets $net_name]} continue
+    if {$pin ne ""} {
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    } elseif {[set bterm [$block findBTerm $pin_name]] ne "NULL"} {
+        set net [$bterm getNet]
+    } else {
+        continue
+    }
+    if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            dict set detoured $net_name $iterm
+            dict set detoured [$net getName] $iterm
         }
     }
 }
+
+proc box_center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 set detour_count 0
-dict for {net_name iterm} $detoured {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+dict for {net_name driver} $detoured {
+    set net [$block findNet $net_name]
+    lassign [box_center [[$driver getInst] getBBox]] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [[$iterm getInst] getBBox]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend loads [$bterm getBBox]
+    }
+    if {[llength $loads] == 1} {
+        lassign [box_center [lindex $loads 0]] load_x load_y
+        set x [expr {($x + $load_x) / 2}]
+        set y [expr {($y + $load_y) / 2}]
+    }
     insert_buffer -buffer_cell $detour_buffer -net $net_name \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_detour_$detour_count
-    puts "RESULT $level eco detour_buffer eco_detour_$detour_count on $net_name"
+    puts "RESULT $level eco detour_buffer eco_detour_$detour_count on $net_name at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
     incr detour_count
 }
 puts "RESULT $level eco detoured_nets $detour_count"
