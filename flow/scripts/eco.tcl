@@ -1,6 +1,12 @@
 source flow/scripts/corners.tcl
 source flow/scripts/reroute.tcl
-load_stage repaired
+# A second round (eco_round.tcl) starts from the first one's extracted
+# result.
+if {![info exists eco_source]} {
+    set eco_source repaired
+    set eco_stage eco
+}
+load_stage $eco_source
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_stage_constraints
@@ -19,13 +25,13 @@ set_dont_touch [lmap name [dict keys $clock_nets] {get_nets $name}]
 remove_fillers
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/$level/repaired.spef
+    read_spef -corner $corner $build/$level/$eco_source.spef
 }
 
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical_report [utl::teeStringEnd]
-puts "RESULT $level eco electrical_violations [regexp -all {\(VIOLATED\)} $electrical_report]"
+puts "RESULT $level $eco_stage electrical_violations [regexp -all {\(VIOLATED\)} $electrical_report]"
 report_corner_slacks extracted
 
 # SLEW AND CAPACITANCE ECO
@@ -40,6 +46,15 @@ lock_cells $block
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
 global_route -start_incremental
 repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# HOLD
+# The repair round's second slew pass follows its hold repair, and its
+# buffers speed up paths that hold repair had just padded (ntg_top in run
+# signoff-4: -0.059 ns at fast into the statistics SRAM's data and address
+# pins). The second round repairs hold again.
+if {[info exists eco_hold_margin]} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.25
+}
 
 # DETOURED AND LONG NETS
 # repair_design buffers a net along its Steiner tree, so a net whose route
@@ -64,7 +79,7 @@ foreach line [split $left_report "\n"] {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
     set pin [get_pins -quiet $pin_name]
     if {$pin ne ""} {
-        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     } elseif {[set bterm [$block findBTerm $pin_name]] ne "NULL"} {
         set net [$bterm getNet]
     } else {
@@ -101,15 +116,15 @@ dict for {net_name driver} $detoured {
     }
     insert_buffer -buffer_cell $detour_buffer -net $net_name \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_detour_$detour_count
-    puts "RESULT $level eco detour_buffer eco_detour_$detour_count on $net_name at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+        -buffer_name ${eco_stage}_detour_$detour_count
+    puts "RESULT $level $eco_stage detour_buffer ${eco_stage}_detour_$detour_count on $net_name at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
     incr detour_count
 }
-puts "RESULT $level eco detoured_nets $detour_count"
+puts "RESULT $level $eco_stage detoured_nets $detour_count"
 legalize_changed_cells $block
 set touched [touched_nets $block]
-puts "RESULT $level eco rerouted_nets [dict size $touched]"
-reroute_nets $block [dict values $touched] $build/$level/eco_drc.rpt
+puts "RESULT $level $eco_stage rerouted_nets [dict size $touched]"
+reroute_nets $block [dict values $touched] $build/$level/${eco_stage}_drc.rpt
 
-puts "RESULT $level eco drc_violations [router_violations $build/$level/eco_drc.rpt]"
-save_stage eco
+puts "RESULT $level $eco_stage drc_violations [router_violations $build/$level/${eco_stage}_drc.rpt]"
+save_stage $eco_stage

@@ -1,8 +1,8 @@
 source flow/scripts/corners.tcl
 
-# The final stage follows the ECO, or another stage when FINAL_FROM names
+# The final stage follows the second ECO round, or another stage when FINAL_FROM names
 # it.
-set source_stage eco
+set source_stage eco_round
 if {[info exists ::env(FINAL_FROM)]} {
     set source_stage $::env(FINAL_FROM)
 }
