@@ -67,6 +67,8 @@ if {[info exists eco_hold_margin]} {
 # nominal extraction leaves out (0.79 ns here, 0.876 ns in sign-off), so
 # nets are judged against the limit divided by that factor. Each net over it
 # gets a buffer, halfway to its load when it has one, else beside its driver.
+# Both places are taken from the pins, since a partition's pin can lie
+# hundreds of microns from its centre.
 set max_slew_ns 0.8            ;# the SDC's limit
 set signoff_cap_factor 1.12
 set detour_buffer sg13g2_buf_4
@@ -99,11 +101,11 @@ proc box_center {box} {
 set detour_count 0
 dict for {net_name driver} $detoured {
     set net [$block findNet $net_name]
-    lassign [box_center [[$driver getInst] getBBox]] x y
+    lassign [box_center [$driver getBBox]] x y
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
-            lappend loads [[$iterm getInst] getBBox]
+            lappend loads [$iterm getBBox]
         }
     }
     foreach bterm [$net getBTerms] {
