@@ -309,7 +309,46 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 router violations
 
+   * - trial-13
+     - 4a593c0
+     - port_engine
+     - ECO with detour buffers (scratch, from trial-12's repaired database), full sign-off
+     - 30,849 synthesized
+     - 784,606
+     - 56.3%
+     - +0.259
+     - 0
+     - +0.057 (fast)
+     - 0
+     - deck passes; 8 slew pins in sign-off
+
+   * - signoff-4
+     - b17d0ca
+     - port_engine
+     - GDS, full sign-off: SIGNOFF PASS
+     - 30,849 synthesized
+     - 785,171
+     - 56.4%
+     - +0.259
+     - 0
+     - +0.081
+     - 0
+     - 0 (deck and routing pass)
+
+   * - signoff-4
+     - 2c07600
+     - ntg_top
+     - GDS, sign-off in four runs (deck, LVS and levels running at the time of writing)
+     - 18,367 synthesized
+     - 594,002
+     - 85.1% with the partitions
+     - +0.687
+     - 0
+     - +0.084
+     - 0
+     - routing passes; deck not yet counted
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
-:doc:`trial-12`.
+:doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`.

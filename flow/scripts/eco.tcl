@@ -62,7 +62,7 @@ if {[info exists eco_hold_margin]} {
 # joined two pins 92 um apart with about 560 um of wire round a crowded
 # column (0.10 pF, 1.46 ns at slow). Nor does it judge the slew at an output
 # port, where a port buffer placed by its flop drives the wire across the
-# partition (signoff-4: cpl_out_data[36], 1.9 mm). Sign-off also reads the
+# partition (trial-13: cpl_out_data[36], 1.9 mm). Sign-off also reads the
 # slow corner with 1.12 times the extracted capacitance, which the flow's
 # nominal extraction leaves out (0.79 ns here, 0.876 ns in sign-off), so
 # nets are judged against the limit divided by that factor. Each net over it

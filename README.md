@@ -8,18 +8,16 @@ table. The top `ntg_top` holds four copies of the hardened partition `port_engin
 completion crossbar, the expected-route table, statistics, time-codes and the AXI4-Lite
 registers. Each partition has three SRAMs and the top two, 14 in all.
 
-![ntg_top after placement in run signoff-3, cells coloured by RTL unit](runs/images/signoff-3_ntg_top_small.png)
+![ntg_top after placement in run signoff-4, cells coloured by RTL unit](runs/images/signoff-4_ntg_top_small.png)
 
-The design is not signed off. Both levels were rebuilt to GDS in run signoff-3, with the partition's
-new clock tree and a repair round that routes again any net left open by its incremental route.
-No net is open at either level now, and LVS, parasitics, gate-level simulation and clocks pass at
-both. The partition passes 21 checks and misses in four: spacing beside its trunk clock nets
-(routing and drc), slew and capacitance (electrical), and one setup path of -0.224 ns. The top
-passes slack, clocks and gatesim, and misses in routing and electrical for the same causes, in
-rtl, and in levels and lvs, which wait on the partition's own pass. The repair round and a new ECO
-stage that answer the remaining causes are in the flow since run signoff-3. Tried on the
-partition from signoff-3's routed database (trial-12), they pass routing, slack and LVS and leave
-10 slew pins behind one gate; no full build has them yet.
+The partition `port_engine` is signed off: run signoff-4 gave SIGNOFF PASS with all 28 checks
+that apply, among them routing, drc, LVS, slack (+0.259 ns setup, +0.081 ns hold) and
+electrical. The top is not. It passes 23 checks, slack among them (+0.687 ns, +0.084 ns), and
+misses in electrical (one slew pin on its SRAM clock branch, one SRAM output 7 fF over its pin
+limit) and, on u_port0's scan inputs alone, in rtl and equiv, which the tool cannot judge across
+the partition boundary. Its deck, its LVS through the partitions and its levels check are running
+in a sign-off run of their own. Signoff-4 continued the build in `build/` with flow changes made
+during the run, so a release run from a clean checkout is still to be made.
 
 **RTL freeze: commit 56351f0.** The RTL of both levels has not changed since. The bench passes
 all twelve runs on it, coverage reaches 99.5% of lines and 98.6% of branches, and the outline was
@@ -33,20 +31,20 @@ did not converge in the shorter strip (runs signoff-1 and trial-9), so the die i
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine -0.224 ns in sign-off (port_id[1], behind a hold delay cell ahead of its port buffer); ntg_top +0.652 ns in sign-off; flat +0.669 ns | signoff-3 |
-| Hold, slow and fast | at least 0 | port_engine +0.093 ns slow, +0.081 ns fast; ntg_top +0.025 ns slow, +0.023 ns fast; flat +0.008 ns at fast | signoff-3 |
+| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.259 ns in sign-off; ntg_top +0.687 ns in sign-off; flat +0.687 ns | signoff-4 |
+| Hold, slow and fast | at least 0 | port_engine +0.081 ns; ntg_top +0.084 ns; flat +0.067 ns at fast | signoff-4 |
 | Throughput | 32 cycles per 62-byte packet | 32.00 (`FIGURE packet_cycles`) | bench `test=workload` |
-| Utilization per partition | 56% | 56.3% routed, without fill | signoff-3 |
-| Partition clock insertion | at most 1.2 ns at slow | 1.43 ns mean in sign-off (flow 1.52 ns, 1.36 to 1.80), against 1.90 ns before the rebuilt tree | signoff-3 |
-| SRAM clock advance | about 0.8 ns | partition 0.63 to 0.83 ns routed; top 0.62 and 0.95 ns routed | signoff-3 |
+| Utilization per partition | 56% | 56.4% routed, without fill | signoff-4 |
+| Partition clock insertion | at most 1.2 ns at slow | 1.42 ns mean in sign-off (flow 1.51 ns, 1.34 to 1.78), against 1.90 ns before the rebuilt tree | signoff-4 |
+| SRAM clock advance | about 0.8 ns | partition 0.63 to 0.83 ns routed; top 0.82 and 0.53 ns routed | signoff-4 |
 | Cells per port engine | 18,000 planned | 30,849 synthesized, 28,679 logic cells | signoff-1 |
 | Die | about 3:1 | 5,599.68 x 1,980.72 um, 2.83:1 (strip of 96 rows after the freeze) | signoff-2 |
 | Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan` |
 | Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-2 |
-| Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition, 8 top chains of 4,011 to 4,039 flops through all partitions; the shift simulation passes at both levels | signoff-3, `make scan-shift` |
+| Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition, 8 top chains of 4,011 to 4,039 flops through all partitions; the shift simulation passes at both levels | signoff-4, `make scan-shift` |
 | Power and static IR drop | 3% (1.5% per level) | port_engine 32.2 mW, 0.05%; ntg_top 151 mW with its partitions, 0.09% | signoff-3 |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels: 43 (partition) and 16 (top) wires below Metal4 longer than a 6 um pin drop | signoff-3, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | port_engine FAIL: 21 checks pass, three failed only on stale pending rows (since removed), and routing, drc, electrical, slack and record are open; ntg_top: slack, clocks, gatesim, mutants, lvs of its own level and 20 others pass, routing, electrical, rtl, equiv (a tool row), levels and record are open, and drc ended in a run error (one deck process killed after about three hours) | signoff-3 |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels: 39 (partition) and 13 (top) wires below Metal4 longer than a 6 um pin drop | signoff-4, `check_trunks` |
+| Sign-off | SIGNOFF PASS at both levels | port_engine PASS (28 checks); ntg_top 23 checks pass, electrical open (1 slew, 1 capacitance pin), rtl and equiv open on u_port0's scan inputs (tool rows); drc, lvs and levels running | signoff-4 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
@@ -60,12 +58,13 @@ derates unless stated.
   bounds (an SRAM read enable during writes, a flag that the next packet clears, and two flops of
   the reset handshake whose only effect is how long an access waits for its error during a core
   reset).
-- The remaining routing and deck errors of signoff-3 are spacing errors beside trunk clock nets,
-  and most electrical misses are slew on long nets. Their causes are found and the flow answers
-  them since signoff-3 (repair round routing every trunk net again, changed nets estimated, and a
-  slew ECO stage). On the partition (trial-12) routing and slack then pass and 10 slew pins remain;
-  no full build has this flow yet.
-- The partition's clock insertion delay is 1.43 ns at slow in sign-off (signoff-3) against the
+- The top's electrical misses are a slew of 0.933 ns at the input of the statistics SRAM's clock
+  buffer (a clock net, which the slew ECO leaves alone) and 71.3 fF on u_route's SRAM output
+  A_DOUT[11] against its 64 fF. The flow extracts nominal wires, while sign-off takes 1.12 times
+  the capacitance at slow; the ECO allows for that factor in slew, and not yet in capacitance.
+- The flow's repair round repairs hold before its second slew pass, whose buffers then speed up
+  padded paths (the top read -0.059 ns at fast after it); the second ECO round repairs hold again.
+- The partition's clock insertion delay is 1.42 ns at slow in sign-off (signoff-4) against the
   plan's 1.2 ns budget. The tree measured 1.47 ns after it was built (trial-10), which is about
   its floor without cloning clock gates.
 - The trunk check fails at both levels: clock wires below Metal4 longer than the 6 um pin drop,
@@ -81,8 +80,6 @@ derates unless stated.
 - The top's equiv fails only on u_port0's scan_in pins, which the proof cannot see the partition
   ignore in functional mode. This stays open as a tool row; the partition's own equiv (with
   scan_en low) and the top's scan shift simulation stand in for it.
-- The top's LVS cannot look inside the partitions until the partition is signed off or its SPICE
-  netlist is given, and the top's levels check waits on the partition's pass.
 - The partition's abstract carries no antenna figures. The top places a diode beside each
   partition input and each gate that a partition output drives; the top's antenna check passes,
   and no stricter deck has looked at the antennas across the partition edge.
