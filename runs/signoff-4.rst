@@ -132,8 +132,14 @@ capacitance pin at slow:
      - pass
 
 The power check of the first top run read the partitions as their Liberty alone (21.9 mW),
-because the partition's own run had not yet written its report; power and ir were run again
-after it.
+because the partition's own run had not yet written its report. Run again after it, power and ir
+pass with each partition at its own run's 32.15 mW:
+
+::
+
+    PASS  power        4 of 4 items passed, 255 s
+    PASS  ir           2 of 2 items passed, 360 s
+    figures: power_mw=150.48 (ir_drop_pct 0.112)
 
 Project checks
 --------------

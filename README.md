@@ -42,7 +42,7 @@ did not converge in the shorter strip (runs signoff-1 and trial-9), so the die i
 | Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan` |
 | Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-2 |
 | Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition, 8 top chains of 4,011 to 4,039 flops through all partitions; the shift simulation passes at both levels | signoff-4, `make scan-shift` |
-| Power and static IR drop | 3% (1.5% per level) | port_engine 32.2 mW, 0.05%; ntg_top 151 mW with its partitions, 0.09% | signoff-3 |
+| Power and static IR drop | 3% (1.5% per level) | port_engine 32.2 mW, 0.05%; ntg_top 150.5 mW with its partitions, 0.11% | signoff-4 |
 | Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels: 39 (partition) and 13 (top) wires below Metal4 longer than a 6 um pin drop | signoff-4, `check_trunks` |
 | Sign-off | SIGNOFF PASS at both levels | port_engine PASS (28 checks); ntg_top 23 checks pass, electrical open (1 slew, 1 capacitance pin), rtl and equiv open on u_port0's scan inputs (tool rows); drc, lvs and levels running | signoff-4 |
 
