@@ -348,7 +348,20 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - routing passes; deck not yet counted
 
+   * - trial-14
+     - (this change)
+     - ntg_top
+     - clock tree only (scratch, from signoff-4's placement)
+     - 18,367 synthesized
+     - not recorded
+     - not recorded
+     - +0.469 (tree)
+     - 0
+     - +0.081 (fast +0.048)
+     - not run
+     - not run
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
-:doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`.
+:doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`.

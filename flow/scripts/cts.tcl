@@ -150,6 +150,7 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net clk -load_pins $sram_pins \
     -location [list $pin_x [expr {$pin_y - 8.0}]] -buffer_name clkbuf_sram -net_name clk_sram
 set branch_net [[lindex $sram_clock_pins 0] getNet]
 set far_srams {}
+set far_buffers {}
 foreach iterm $sram_clock_pins {
     set box [$iterm getBBox]
     set x [ord::dbu_to_microns [$box xMin]]
@@ -163,6 +164,24 @@ foreach iterm $sram_clock_pins {
     insert_buffer -buffer_cell sg13g2_buf_8 -net [$branch_net getName] -load_pins [get_pins $name/A_CLK] \
         -location [list $x [expr {$y - $keepout - 4.0}]] \
         -buffer_name clkbuf_sram_[[[$iterm getInst] getMaster] getName] -net_name clk_sram
+    if {$distance > $sram_reach} {
+        lappend far_buffers [list $x [expr {$y - $keepout - 4.0}] $iterm]
+    }
+}
+
+# A far SRAM's buffer gets a repeater halfway along the branch. At the top
+# one sg13g2_buf_16 drove both SRAMs' buffers at the strip's two ends over
+# 0.81 pF of wire, and the far input read 0.933 ns (run signoff-4).
+foreach entry $far_buffers {
+    lassign $entry x y iterm
+    foreach sram_iterm [[$iterm getNet] getITerms] {
+        if {[$sram_iterm isOutputSignal]} {
+            set local_buffer [[$sram_iterm getInst] getName]
+        }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$branch_net getName] -load_pins [get_pins $local_buffer/A] \
+        -location [list [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]] \
+        -buffer_name clkbuf_sram_repeat -net_name clk_sram
 }
 if {[llength $far_srams]} {
     set far_srams [lmap pair [lsort -real -index 0 $far_srams] {lindex $pair 1}]
