@@ -349,7 +349,7 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - routing passes; deck not yet counted
 
    * - trial-14
-     - (this change)
+     - 1ac5045
      - ntg_top
      - clock tree only (scratch, from signoff-4's placement)
      - 18,367 synthesized

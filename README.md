@@ -62,6 +62,8 @@ derates unless stated.
   buffer (a clock net, which the slew ECO leaves alone) and 71.3 fF on u_route's SRAM output
   A_DOUT[11] against its 64 fF. The flow extracts nominal wires, while sign-off takes 1.12 times
   the capacitance at slow; the ECO allows for that factor in slew, and not yet in capacitance.
+  The tree script now puts a repeater halfway along the SRAM branch to a far SRAM (trial-14, tree
+  stage only: 0.642 to 0.180 ns by placement estimate); no routed build has it yet.
 - The flow's repair round repairs hold before its second slew pass, whose buffers then speed up
   padded paths (the top read -0.059 ns at fast after it); the second ECO round repairs hold again.
 - The partition's clock insertion delay is 1.42 ns at slow in sign-off (signoff-4) against the
