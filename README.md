@@ -74,7 +74,7 @@ derates unless stated.
 - The top's rtl check fails only on the 8 scan_in pins of u_port0, as equiv does below. Synthesis
   keeps one register for tc_time and tc_send_value, which always hold the same value, and the
   check had paired them by name; with both listed as retimed, every output, register and reset of
-  signoff-3's top is proved against the RTL.
+  the top is proved against the RTL (signoff-3's netlist, and signoff-4's in its own run).
 - The floorplan check admits in the top's south band the cells of the lane paths, the port's net
   and every buffer, inverter or delay chain from it, as the plan allows. Signoff-3's placed top
   then passes (156 lane fanout and hold buffers sit there), and a strip flop moved into the band
