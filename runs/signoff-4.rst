@@ -141,6 +141,17 @@ pass with each partition at its own run's 32.15 mW:
     PASS  ir           2 of 2 items passed, 360 s
     figures: power_mw=150.48 (ir_drop_pct 0.112)
 
+The run of drc, lvs and levels (2 jobs) read the pending list before the lvs row was removed.
+LVS took 2,310 s and matched the whole top with the signed-off partitions as black boxes, so it
+failed only on that row:
+
+::
+
+    FAIL  lvs          12 of 13 items passed, 2310 s
+            fail pending/*: nothing fails under the pending row ntg_top:lvs: remove the row
+            note: black boxes, not checked inside: port_engine (passed in
+              build/signoff/port_engine/report.json)
+
 Project checks
 --------------
 
