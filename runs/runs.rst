@@ -361,7 +361,20 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - not run
      - not run
 
+   * - trial-15
+     - (scripts of this record's commit)
+     - port_engine
+     - repair, two ECO rounds, GDS and views with corner parasitics (scratch, from signoff-3's routed database); six sign-off checks
+     - 30,849 synthesized
+     - not recorded
+     - 56.5%
+     - +0.237 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 0
+     - routing passes; deck not run
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
-:doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`.
+:doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`.

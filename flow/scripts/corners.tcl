@@ -22,6 +22,31 @@ if {$level eq "ntg_top"} {
     read_liberty -corner fast $build/port_engine/port_engine_fast_1p32V_m40C.lib
 }
 
+# CORNER PARASITICS
+# The platform's extraction rules are nominal, and sign-off takes 1.12 and
+# 0.88 times their capacitance at its slow and fast corners. The flow writes
+# each corner's wires with the same factors, so that it judges slew,
+# capacitance and timing as sign-off does (run signoff-4: 71.3 fF on an SRAM
+# output that the nominal wires put at 64 fF, the pin's limit). adjust_rc
+# scales from the extracted values each time.
+set corner_cap_factor {slow 1.12 fast 0.88}
+proc write_corner_parasitics {stage} {
+    global build level corner_cap_factor
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $build/$level/$stage.spef
+    dict for {corner factor} $corner_cap_factor {
+        adjust_rc -cc_factor $factor -gndc_factor $factor -res_factor 1.0
+        write_spef $build/$level/${stage}_$corner.spef
+    }
+}
+proc read_corner_parasitics {stage} {
+    global build level
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/$level/${stage}_$corner.spef
+    }
+}
+
 # Clock nets above the leaves are routed on Metal4 and Metal5 and are
 # estimated there. The platform's RC script, which each SDC read sources
 # again, sets a lower-layer mix.

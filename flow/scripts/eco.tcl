@@ -24,9 +24,7 @@ set_dont_touch [lmap name [dict keys $clock_nets] {get_nets $name}]
 # repair stopped (EST-0104).
 remove_fillers
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/$level/$eco_source.spef
-}
+read_corner_parasitics $eco_source
 
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -62,17 +60,12 @@ if {[info exists eco_hold_margin]} {
 # joined two pins 92 um apart with about 560 um of wire round a crowded
 # column (0.10 pF, 1.46 ns at slow). Nor does it judge the slew at an output
 # port, where a port buffer placed by its flop drives the wire across the
-# partition (trial-13: cpl_out_data[36], 1.9 mm). Sign-off also reads the
-# slow corner with 1.12 times the extracted capacitance, which the flow's
-# nominal extraction leaves out (0.79 ns here, 0.876 ns in sign-off), so
-# nets are judged against the limit divided by that factor. Each net over it
-# gets a buffer, halfway to its load when it has one, else beside its driver.
-# Both places are taken from the pins, since a partition's pin can lie
-# hundreds of microns from its centre.
-set max_slew_ns 0.8            ;# the SDC's limit
-set signoff_cap_factor 1.12
+# partition (trial-13: cpl_out_data[36], 1.9 mm, 0.876 ns in sign-off). Each
+# net still over its limit on the corner parasitics gets a buffer, halfway to
+# its load when it has one, else beside its driver. Both places are taken
+# from the pins, since a partition's pin can lie hundreds of microns from its
+# centre.
 set detour_buffer sg13g2_buf_4
-set_max_transition [expr {$max_slew_ns / $signoff_cap_factor}] [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set left_report [utl::teeStringEnd]

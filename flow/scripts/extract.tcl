@@ -3,17 +3,11 @@ set stage $::env(STAGE)
 load_stage $stage
 
 # EXTRACTION
-# One rule set serves both corners, since the platform has one. Sign-off
-# extracts each corner with its own.
 set ::clock_tree_built 1
 read_stage_constraints
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/$level/$stage.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/$level/$stage.spef
-}
+write_corner_parasitics $stage
+read_corner_parasitics $stage
 
 # TIMING
 report_corner_slacks $stage

@@ -47,17 +47,11 @@ puts [format "RESULT %s utilization %.1f%% (%.0f um2 of cells and macros in %.0f
     $level [expr {100.0 * $cell_area / $core_area}] $cell_area $core_area]
 
 # EXTRACTED TIMING
-# One extraction serves both corners, since the platform has one set of
-# rules. Sign-off extracts each corner with its own.
 set ::clock_tree_built 1
 read_stage_constraints
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/$level/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/$level/final.spef
-}
+write_corner_parasitics final
+read_corner_parasitics final
 report_corner_slacks final
 report_clock_figures final
 set report $build/$level/final_timing.rpt

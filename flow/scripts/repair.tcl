@@ -14,9 +14,7 @@ set_propagated_clock [all_clocks]
 # (EST-0104).
 remove_fillers
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/$level/routed.spef
-}
+read_corner_parasitics routed
 report_corner_slacks extracted
 
 # CLOCK NETS

@@ -43,7 +43,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 if {$stage eq "final"} {
-    read_spef $build/$level/final.spef
+    set parasitics [dict get {slow_1p08V_125C final_slow typ_1p20V_25C final fast_1p32V_m40C final_fast} $corner]
+    read_spef $build/$level/$parasitics.spef
 } else {
     estimate_parasitics -placement
 }

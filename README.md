@@ -61,9 +61,10 @@ derates unless stated.
 - The top's electrical misses are a slew of 0.933 ns at the input of the statistics SRAM's clock
   buffer (a clock net, which the slew ECO leaves alone) and 71.3 fF on u_route's SRAM output
   A_DOUT[11] against its 64 fF. The flow extracts nominal wires, while sign-off takes 1.12 times
-  the capacitance at slow; the ECO allows for that factor in slew, and not yet in capacitance.
-  The tree script now puts a repeater halfway along the SRAM branch to a far SRAM (trial-14, tree
-  stage only: 0.642 to 0.180 ns by placement estimate); no routed build has it yet.
+  the capacitance at slow. The flow now writes each corner's parasitics with sign-off's factors
+  (trial-15: the partition's chain from routing then passes electrical and slack in sign-off), and
+  the tree script puts a repeater halfway along the SRAM branch to a far SRAM (trial-14, tree
+  stage only: 0.642 to 0.180 ns by placement estimate). No routed top has either yet.
 - The flow's repair round repairs hold before its second slew pass, whose buffers then speed up
   padded paths (the top read -0.059 ns at fast after it); the second ECO round repairs hold again.
 - The partition's clock insertion delay is 1.42 ns at slow in sign-off (signoff-4) against the
