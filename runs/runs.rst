@@ -362,7 +362,7 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - not run
 
    * - trial-15
-     - (scripts of this record's commit)
+     - 4d75719
      - port_engine
      - repair, two ECO rounds, GDS and views with corner parasitics (scratch, from signoff-3's routed database); six sign-off checks
      - 30,849 synthesized
