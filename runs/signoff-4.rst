@@ -152,6 +152,11 @@ failed only on that row:
             note: black boxes, not checked inside: port_engine (passed in
               build/signoff/port_engine/report.json)
 
+The deck did not finish. Its front and wells tables wrote no marker and its back-end table wrote
+1,168 (1,138 M1.b, 15 M5.b, 15 M5.e, read from the deck's own report file before sign-off judged
+it), and the single-threaded maximal deck had run for about three hours when the session ended.
+The levels check, which runs after it, gave no verdict either.
+
 Project checks
 --------------
 

@@ -15,8 +15,9 @@ that apply, among them routing, drc, LVS, slack (+0.259 ns setup, +0.081 ns hold
 electrical. The top is not. It passes 23 checks, slack among them (+0.687 ns, +0.084 ns), and
 misses in electrical (one slew pin on its SRAM clock branch, one SRAM output 7 fF over its pin
 limit) and, on u_port0's scan inputs alone, in rtl and equiv, which the tool cannot judge across
-the partition boundary. Its LVS matches with the signed-off partitions as black boxes, and its
-deck and levels check were still running in a sign-off run of their own when this was written. Signoff-4 continued the build in `build/` with flow changes made
+the partition boundary. Its LVS matches with the signed-off partitions as black boxes. Its deck
+did not finish in signoff-4 (the back-end table alone wrote 1,168 markers, 1,138 of them M1.b),
+so the deck and the levels check after it have no verdict yet. Signoff-4 continued the build in `build/` with flow changes made
 during the run, so a release run from a clean checkout is still to be made.
 
 **RTL freeze: commit 56351f0.** The RTL of both levels has not changed since. The bench passes
@@ -44,7 +45,7 @@ did not converge in the shorter strip (runs signoff-1 and trial-9), so the die i
 | Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition, 8 top chains of 4,011 to 4,039 flops through all partitions; the shift simulation passes at both levels | signoff-4, `make scan-shift` |
 | Power and static IR drop | 3% (1.5% per level) | port_engine 32.2 mW, 0.05%; ntg_top 150.5 mW with its partitions, 0.11% | signoff-4 |
 | Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels: 39 (partition) and 13 (top) wires below Metal4 longer than a 6 um pin drop | signoff-4, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | port_engine PASS (28 checks); ntg_top 23 checks and lvs pass, electrical open (1 slew, 1 capacitance pin), rtl and equiv open on u_port0's scan inputs (tool rows); drc and levels running | signoff-4 |
+| Sign-off | SIGNOFF PASS at both levels | port_engine PASS (28 checks); ntg_top 23 checks and lvs pass, electrical open (1 slew, 1 capacitance pin), rtl and equiv open on u_port0's scan inputs (tool rows); drc and levels not finished | signoff-4 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
