@@ -49,9 +49,11 @@ $(GRADE): $(BUILD)/grade/stamp.done ;
 # Synthesis writes the partition's resolved parameters on its black box at
 # the top, which the netlist readers refuse. They are dropped from the
 # netlist, since the hardened partition has them built in.
+LEVEL_RTL_port_engine = $(filter-out $(ROOT)/rtl/top/%,$(RTL_FILES))
+LEVEL_RTL_ntg_top = $(RTL_FILES)
 define synthesis
 synth-$(1): $(BUILD)/$(1)/synth.v
-$(eval $(call stamp,$(BUILD)/$(1)/synth.stamp,$(RTL_FILES) $(RTL_LIST) $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(1)/config.mk $(GRADE),$(GRADE)))
+$(eval $(call stamp,$(BUILD)/$(1)/synth.stamp,$(LEVEL_RTL_$(1)) $(RTL_LIST) $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(1)/config.mk $(GRADE),$(GRADE)))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "no RTL files listed in $(RTL_LIST)"; exit 1; }
 	rm -rf $(BUILD)/flow/orfs/*/ihp-sg13g2/$(1)
