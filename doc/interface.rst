@@ -889,8 +889,10 @@ after the release execute and still answer SLVERR. Resets closer together can re
 
 In scan shift (``test_mode`` and ``scan_en`` at 1) both clocks run at 25 MHz and the reset
 synchronizers pass the pins straight through. ``test_mode`` is the test enable of every clock
-gate. Until scan insertion each chain k is one flop in the top and one in each partition, so
-``scan_out[k]`` repeats ``scan_in[k]`` five shift cycles later, and every such flop resets to 0.
+gate. Until scan insertion each chain k is one flop in each partition, so ``scan_out[k]``
+repeats ``scan_in[k]`` four shift cycles later, and every such flop resets to 0. After insertion
+chain k runs from ``scan_in[k]`` through chain k of partitions 0 to 3 and then the top's own flops
+to ``scan_out[k]``, about 4,000 flops.
 
 Partition pins
 --------------

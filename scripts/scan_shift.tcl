@@ -51,9 +51,10 @@ proc reference {name} {
 # CHAIN ORDER
 # The partition's order is the one that execute_dft_plan recorded in the
 # database, which lists each chain from its scan output back. The top's
-# stitching records no chain, so its own segment is traced from each scan
-# input, through buffers and the lockup latch, to the partition in port 0.
-# Each entry is the hierarchical scope and the flop's name.
+# stitching records no chain, so each top chain is traced from its scan
+# input through the partitions, which must come in port order, and then
+# through the top's own segment to its scan output. Each entry is the
+# hierarchical scope and the flop's name.
 array set order {}
 if {$level eq "port_engine"} {
     set recorded [[$block getDft] getScanChains]
@@ -83,43 +84,70 @@ if {$level eq "port_engine"} {
     }
     close $file
 
+    # Scan loads of a net, looking through buffers and the lockup latch: flop
+    # SCD pins and partition scan_in pins of the chain, and its scan_out port.
+    proc scan_loads {net index} {
+        global flop
+        set loads {}
+        set ports {}
+        set pending [list $net]
+        while {[llength $pending]} {
+            set pending [lassign $pending current]
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$index\]"} {
+                    lappend ports $bterm
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {([string match sg13g2_buf_* $master] && $pin eq "A") || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
+                    lappend pending [[$inst findITerm [expr {$master eq "sg13g2_dllrq_1" ? "Q" : "X"}]] getNet]
+                } elseif {($master eq $flop && $pin eq "SCD") || ($master eq "port_engine" && $pin eq "scan_in\[$index\]")} {
+                    lappend loads $iterm
+                }
+            }
+        }
+        return [list $loads $ports]
+    }
+
     for {set index 0} {$index < $chains} {incr index} {
         set order($index) {}
         set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-        while {1} {
-            set next {}
-            set pending [list $net]
-            while {[llength $pending]} {
-                set pending [lassign $pending current]
-                foreach iterm [$current getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set inst [$iterm getInst]
-                    set master [[$inst getMaster] getName]
-                    set pin [[$iterm getMTerm] getName]
-                    if {([string match sg13g2_buf_* $master] && $pin eq "A") || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
-                        lappend pending [[$inst findITerm [expr {$master eq "sg13g2_dllrq_1" ? "Q" : "X"}]] getNet]
-                    } elseif {($master eq $flop && $pin eq "SCD") || ($master eq "port_engine" && $pin eq "scan_in\[$index\]")} {
-                        lappend next $iterm
-                    }
-                }
-            }
-            if {[llength $next] != 1} {
-                error "top chain $index has [llength $next] next scan loads after [llength $order($index)] flops"
-            }
-            set inst [$next getInst]
-            if {[[$inst getMaster] getName] eq "port_engine"} {
-                if {[$inst getName] ne "u_port0"} {
-                    error "top chain $index enters [$inst getName] first"
-                }
-                break
-            }
-            lappend order($index) [list "" [plain_name $inst]]
-            set net [[$inst findITerm Q] getNet]
-        }
         foreach port {u_port0 u_port1 u_port2 u_port3} {
+            lassign [scan_loads $net $index] loads ports
+            if {[llength $loads] != 1 || [llength $ports]} {
+                error "top chain $index has [llength $loads] scan loads and [llength $ports] scan outputs ahead of $port"
+            }
+            set inst [$loads getInst]
+            if {[$inst getName] ne $port} {
+                error "top chain $index reaches [$inst getName] where $port should come"
+            }
             foreach name [dict get $partition_chains $index] {
                 lappend order($index) [list $port $name]
             }
+            set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+        }
+
+        while {1} {
+            lassign [scan_loads $net $index] loads ports
+            if {[llength $ports]} {
+                if {[llength $loads]} {
+                    error "top chain $index reaches scan_out\[$index\] and [llength $loads] scan loads at once"
+                }
+                break
+            }
+            if {[llength $loads] != 1} {
+                error "top chain $index has [llength $loads] next scan loads after [llength $order($index)] flops"
+            }
+            set inst [$loads getInst]
+            if {[[$inst getMaster] getName] ne $flop} {
+                error "top chain $index enters [$inst getName] again after u_port3"
+            }
+            lappend order($index) [list "" [plain_name $inst]]
+            set net [[$inst findITerm Q] getNet]
         }
     }
 }

@@ -145,11 +145,11 @@ reason = "the AXI4-Lite port decodes byte addresses of 32-bit registers and igno
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a top scan chain passes from the axi_aclk registers to the clk registers"
+reason = "lockup latch where top scan chain 0 passes from the clk registers to the axi_aclk registers at its end"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; functional mode holds the scan enable and test mode low"
 

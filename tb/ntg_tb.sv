@@ -1541,11 +1541,11 @@ module ntg_tb;
 
   // SCAN SHIFT AT 25 MHZ
   // A random marker goes into every chain, and each chain's latency is where its marker comes out.
-  // The latency is measured because the chains are one flop per block in RTL and about 3,400
+  // The latency is measured because the chains are one flop per partition in RTL and about 4,000
   // flops after scan insertion, and not all of the same length there.
   localparam int SCAN_MARKER = 64;      // marker bits per chain
   localparam int SCAN_LIMIT = 5000;     // longest chain accepted, in shift cycles
-  localparam int SCAN_MIN = 5;          // one flop in the top and one in each partition
+  localparam int SCAN_MIN = 4;          // one flop in each partition
 
   task automatic scan_shift();
     realtime functional_period = period_ns;

@@ -22,7 +22,8 @@ place_pin -pin_name clk -layer Metal4 -location [list [expr {$die_width / 2}] [e
 set_io_pin_constraint -pin_names [port_names s_axi_*] -region top:100-900
 set_io_pin_constraint -pin_names [concat axi_aclk axi_aresetn test_mode scan_en [port_names scan_in*]] -region top:950-1200
 
-# The chains end in partition 3, so their outputs sit above its east column.
+# The chains leave the partitions at partition 3, and their outputs stay above
+# its east column.
 set_io_pin_constraint -pin_names [port_names scan_out*] -region top:[expr {$die_width - 400}]-[expr {$die_width - 60}]
 set_io_pin_constraint -pin_names rst_n -region top:[expr {$die_width / 2 - 60}]-[expr {$die_width / 2 - 20}]
 set_io_pin_constraint -pin_names [concat irq [port_names tc_*]] -region top:3800-4300

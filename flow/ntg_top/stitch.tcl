@@ -1,8 +1,9 @@
-# Top chain k runs from scan_in[k] through the top's own segment into chain k
-# of partition 0, and on through the partitions in port order to scan_out[k].
-# The RTL joins the partitions; the top's segment goes in between scan_in[k]
-# and partition 0 here, and whatever fed partition 0 before is cut off. The aclk flops lead chain 0, and a lockup latch on
-# aclk hands over to the clk flops behind them.
+# Top chain k runs from scan_in[k] through chain k of partitions 0 to 3 in
+# port order, and then through the top's own segment to scan_out[k]. The RTL
+# joins scan_in to partition 0, the partitions to each other, and partition 3
+# to scan_out, so the segment goes in between partition 3 and scan_out here.
+# The clk flops come first, and in chain 0 a lockup latch on clk hands over
+# to the aclk flops at its end.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
@@ -36,39 +37,67 @@ foreach branch [lsort -real -index 0 $ordered] {
     }
 }
 
-# Partition 0, by the ties on its port_id pins, heads the partitions' chains.
-set first_partition ""
+# Partition 3, by the ties on its port_id pins, ends the partitions' chains.
+set last_partition ""
 foreach inst [cells_of port_engine] {
-    if {[port_number $inst] == 0} {
-        set first_partition $inst
+    if {[port_number $inst] == 3} {
+        set last_partition $inst
     }
 }
-if {$first_partition eq ""} {
-    error "no partition has port number 0"
+if {$last_partition eq ""} {
+    error "no partition has port number 3"
 }
 
 set total [expr {[llength $aclk_flops] + [llength $clk_flops]}]
 set next_clk 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set partition_input [$first_partition findITerm "scan_in\[$chain\]"]
-    $partition_input disconnect
+    # The buffer of port scan_out[k] is taken over. Its input leaves
+    # partition 3 for the segment's last flop, and partition 3's net feeds
+    # the segment instead.
+    set port_driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+    if {$port_driver eq "NULL" || ![string match sg13g2_buf_* [[[$port_driver getInst] getMaster] getName]]} {
+        error "scan_out\[$chain\] has no port buffer"
+    }
+    set buffer_input [[$port_driver getInst] findITerm A]
+    set previous [$buffer_input getNet]
+    set driver [$previous getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] ne $last_partition
+        || [[$driver getMTerm] getName] ne "scan_out\[$chain\]"} {
+        error "scan_out\[$chain\] is not driven by chain $chain of [$last_partition getName]"
+    }
+    $buffer_input disconnect
 
-    # Chain 0 takes the aclk flops and a lockup latch after them.
-    set segment {}
+    # Chain 0 ends with a lockup latch and the aclk flops.
+    set tail {}
     if {$chain == 0} {
-        set segment $aclk_flops
+        set tail $aclk_flops
     }
     set share [expr {($total * ($chain + 1)) / $scan_chains - ($total * $chain) / $scan_chains}]
-    set count [expr {max(0, $share - [llength $segment])}]
-    set clk_segment [lrange $clk_flops $next_clk [expr {$next_clk + $count - 1}]]
+    set count [expr {max(0, $share - [llength $tail])}]
+    set segment [lrange $clk_flops $next_clk [expr {$next_clk + $count - 1}]]
     incr next_clk $count
+    if {[llength $tail]} {
+        if {![llength $segment]} {
+            error "chain $chain has no clk flop to clock its lockup latch"
+        }
+        lappend segment lockup {*}$tail
+    }
 
-    foreach inst [concat $segment [list lockup] $clk_segment] {
+    # A synchronizer's first stage must not end a chain, where the port
+    # buffer would load it. It changes places with the flop before it.
+    set last [lindex $segment end]
+    if {[regexp {(^|\.)stage1\$} [$last getName]]} {
+        set previous_flop [lindex $segment end-1]
+        if {$previous_flop eq "lockup" || $previous_flop eq "" || [regexp {(^|\.)stage1\$} [$previous_flop getName]]} {
+            error "chain $chain would end on the synchronizer stage [$last getName]"
+        }
+        set segment [lreplace $segment end-1 end $last $previous_flop]
+    }
+
+    set before ""
+    foreach inst $segment {
         if {$inst eq "lockup"} {
-            if {![llength $segment]} continue
-            set last [lindex $segment end]
-            lassign [$last getLocation] x y
+            lassign [$before getLocation] x y
             set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup_$chain]
             set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_lockup_tie_$chain]
             $latch setLocation $x $y
@@ -76,7 +105,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             $latch setPlacementStatus PLACED
             $tie setPlacementStatus PLACED
             [$latch findITerm D] connect $previous
-            [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+            [$latch findITerm GATE_N] connect [[$before findITerm CLK] getNet]
             [$tie findITerm L_HI] connect [odb::dbNet_create $block scan_lockup_high_$chain]
             [$latch findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
             set inst $latch
@@ -89,7 +118,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             $output connect [odb::dbNet_create $block scan_chain_${chain}_[$inst getName]]
         }
         set previous [$output getNet]
+        set before $inst
     }
-    $partition_input connect $previous
+
+    $buffer_input connect $previous
 }
-puts "Stitched [llength $aclk_flops] aclk and [llength $clk_flops] clk flops into $scan_chains top segments"
+puts "Stitched [llength $clk_flops] clk and [llength $aclk_flops] aclk flops into $scan_chains top segments after [$last_partition getName]"

@@ -107,7 +107,6 @@ module ntg_top (
   logic [3:0]   tc_recv;
   logic [23:0]  tc_recv_value;
   logic [3:0]   port_irq;
-  logic [7:0]   scan_stage;
   logic [7:0]   partition_scan [4];
 
   logic         route_enable;
@@ -333,16 +332,7 @@ module ntg_top (
   );
 
   // SCAN
-  // One flop per chain stands for the top segment until scan insertion
-  // stitches the real one in its place.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      scan_stage <= 8'h0;
-    end else begin
-      scan_stage <= scan_in;
-    end
-  end
-
+  // The top's own flops are stitched in between partition 3 and scan_out after placement.
   assign scan_out = partition_scan[3];
 
   // PORT ENGINES
@@ -382,7 +372,7 @@ module ntg_top (
     .tc_recv_value  (tc_recv_value[5:0]),
     .irq            (port_irq[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_stage),
+    .scan_in        (scan_in),
     .scan_out       (partition_scan[0]),
     .test_mode      (test_mode)
   );
