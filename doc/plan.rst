@@ -427,11 +427,37 @@ wire between them. The crossbar's longest run is between the pin columns of
 partitions 0 and 3, three copy pitches apart (4.10 mm in the trial outline of
 run trial-4).
 
-The partition's clock insertion delay is held to 1.2 ns at the slow corner,
-and each partition ``clk`` pin is driven that much ahead of the top's facing
-registers. The partition registers are thus the balance point. A trunk
-balanced to the partition pins would clock them 0.9 ns (fast) to 2 ns (slow)
-after the top, and every boundary input would miss hold.
+Each partition ``clk`` pin is driven ahead of the top's facing registers by
+the insertion delay of the partition's own facing registers, so the
+partition registers are the balance point. A trunk balanced to the partition
+pins would clock them 0.9 ns (fast) to 2 ns (slow) after the top, and every
+boundary input would miss hold.
+
+The partition's insertion delay is budgeted from the cost that it brings to
+the boundary. The launch and capture clocks of a boundary path share only the
+``clk`` port's net, so each runs the whole insertion T = H + I, where H is the
+top's branch to the partition pin and I is the partition's own insertion. At
+the slow corner the capture clock is derated late and the launch clock early
+for hold (the reverse for setup), which costs about (1.134 - 0.95) x T of
+margin on every boundary path. The top's hold repair pays this with delay
+cells, and we allow it 0.6 ns on a boundary path, about two
+``sg13g2_dlygate4sd2_1`` at the slow corner, out of the 3.7 ns wire share above.
+
+=====================================================  ======
+Item                                                   ns
+=====================================================  ======
+OCV cost that the boundary's hold repair may take       0.60
+Insertion T that it covers, 0.60 / 0.184                3.26
+Branch H to the partition pins (run signoff-6, worst)   1.50
+Left for the partition, rounded down                    1.60
+=====================================================  ======
+
+The partition's insertion delay is therefore held to 1.6 ns at the slow corner,
+as the mean clock arrival of its registers that sign-off reports and as the
+mean of its facing registers that its final stage writes. The 0.16 ns between
+1.6 and 1.76 ns is kept for H, which grows when the branch gets repeaters. An
+earlier figure of 1.2 ns was set before the top's tree existed, and no
+boundary path needed it.
 
 Long-life grade
 ~~~~~~~~~~~~~~~
@@ -481,6 +507,37 @@ The ``aclk`` tree drives only the AXI slave. It is balanced so that the
 registers that they talk to. Partition ``clk`` pins are driven ahead by the
 partition insertion as given under Budgets.
 
+The skew targets come from hold. The shortest path between two registers is
+one ``sg13g2_sdfrbpq_1`` clock-to-output. The kit gives it about 0.45 ns at
+the slow corner with a 0.2 ns clock edge and a light load, 0.43 ns derated
+early, and 0.17 ns at the fast corner. Less the 50 ps hold uncertainty and
+about 0.08 ns of hold time, a skew of 0.30 ns at the slow corner needs no
+delay cell on such a path, and setup gives it up from the 3 ns inside budgets
+without notice. The fast corner's insertion is about 0.45 of the slow one's,
+so 0.30 ns at the slow corner is about 0.13 ns there, which the fast corner's
+hold repair covers. Skew is the spread of the latest clock arrivals at the
+slow corner, before OCV. The OCV of a boundary path's long uncommon clock is
+paid separately, as given under Budgets.
+
+=====================================================  ==========  ===========================
+Registers                                              Skew (ns)   Measured by
+=====================================================  ==========  ===========================
+The top's own ``clk`` registers                        0.30        Top's final stage, flat
+``aclk`` registers and the ``clk`` registers they      0.30        Flat timing
+talk to
+A partition's facing registers and the top's           0.30        Flat timing
+registers facing them
+=====================================================  ==========  ===========================
+
+The top's tree is built in this order. The tree builder's leaves that spread
+over more than 300 um give their far registers to the nearest leaf of the
+same tree with room, or to a buffer beside the leaf, so that no register gains
+a stage. Early branches are then padded until every register of each clock
+lies within 0.25 ns of the latest, which leaves 0.05 ns for routing. The root
+is padded last to meet the partitions' facing registers, and the ``aclk``
+tree to the ``clk`` registers. The flat timing check prints the three top
+skews at the slow and the fast corner.
+
 Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``SCE``. They are
 instantiated through a wrapper for register banks and idle units.
 
@@ -514,9 +571,15 @@ Scan
 ----
 
 Scan is full, with ``sg13g2_sdfrbpq_1`` flops. Each partition has 8 chains.
-Top chain k runs through the top's own segment and then through chain k of
-partitions 0, 1, 2 and 3 in that order. A lockup latch is placed wherever a
-chain changes clock. A shift simulation runs through every chain.
+Top chain k runs from ``scan_in[k]`` through chain k of partitions 0, 1, 2 and
+3 in that order, and then through the top's own segment to ``scan_out[k]``.
+The RTL already joins ``scan_in`` to partition 0 and each partition to the
+next, and drives ``scan_out`` from partition 3. After placement the top's
+segment is stitched in between partition 3 and ``scan_out``, so every
+partition input has the same source in the RTL and in the stitched netlist.
+A lockup latch is placed wherever a chain changes clock. Only chain 0 does,
+from the ``clk`` registers to the ``aclk`` registers at its end. A shift
+simulation runs through every chain.
 
 Verification
 ------------
@@ -670,14 +733,50 @@ computed from its ring.
 Sizes
 -----
 
-The size estimates are 18,000 cells per port engine and 12,000 in the top.
-``NUM_RULES``, the injection rules per port engine, moves the size most. It was
-planned at 16 and is accepted from 8 to 32. The first synthesis (run trial-1)
-gave 38,312 cells without buffers for ``port_engine`` at 16 rules, about 477
-of them per rule in ``pe_rules``. We set ``NUM_RULES`` to 8, the value in the
-accepted range nearest to the 18,000 estimate. The specification's cell limits
-are 36,000 for ``port_engine`` and 24,000 for ``ntg_top``, twice our
-estimates, and the sign-off size bar is set from them.
+The requirements estimate 18,000 cells per port engine and 12,000 in the top,
+84,000 in all. ``NUM_RULES``, the injection rules per port engine, moves the
+size most. It was planned at 16 and is accepted from 8 to 32. The first
+synthesis (run trial-1) gave 38,312 cells without buffers for ``port_engine``
+at 16 rules, about 477 of them per rule in ``pe_rules``. We set ``NUM_RULES``
+to 8, the value in the accepted range nearest to the 18,000 estimate.
+
+The size limits of sign-off, 36,000 cells for ``port_engine`` and 24,000 for
+``ntg_top``, are twice each estimate. That is the specification's intent,
+since synthesis settings alone move a count by half, and the design is held
+to them.
+
+The frozen RTL synthesizes to 30,849 standard cells in ``port_engine`` and
+18,367 in the top (runs signoff-5 and signoff-6, whose netlists are the same),
+so the planned size is 4 x 30,849 + 18,367 = 141,763 cells, against 84,000.
+Clock tree and repair buffers add 15 to 20% after placement. The cells of each
+unit are given below, SRAMs not counted. The partition keeps the hierarchy of
+its larger units, and the smaller ones are counted with it.
+
+=============================================  ======  =====
+Unit                                           Cells   Flops
+=============================================  ======  =====
+``pe_check``                                   7,383   2,599
+``pe_gen``                                     5,990   953
+``pe_rules`` (8 rules)                         5,642   782
+``pe_sched``                                   4,912   869
+``pe_inflight``                                2,496   600
+``pe_tx``                                      1,372   167
+``pe_regs``, ``pe_rx``, ``pe_order``, glue     3,036   847
+**port_engine**                                30,849  6,817
+``cpl_xbar``                                                2,891
+``stats``                                                   1,352
+Other top units                                             767
+**ntg_top**                                    18,367  5,010
+=============================================  ======  =====
+
+The top is flattened in synthesis, so only its flops are given by unit. The
+design departs from the estimate mostly in its flops. They are 22% of the
+partition's cells and about three quarters of the area of ``pe_check``, whose
+arrival queue of 57 headers is held in flops (56 places of 41 bits behind the
+head). In the top the completion
+crossbar's queues (4 places for each source at each destination) and the
+statistics accumulators take 4,243 of the 5,010 flops. No function was added
+or removed to meet the estimate.
 
 The die and partition outlines are derived from measured area as given under
 Floorplan, and are fixed at RTL freeze.

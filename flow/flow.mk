@@ -156,6 +156,11 @@ endef
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 $(foreach level,$(LEVELS),$(eval $(call back_end,$(level))))
 
+# The top's tree drives each partition's clk pin ahead by the clock arrival
+# of the partition's facing registers, which its final stage writes.
+$(BUILD)/port_engine/port_engine_clock.txt: $(BUILD)/port_engine/final.odb ;
+$(BUILD)/ntg_top/cts.odb: $(BUILD)/port_engine/port_engine_clock.txt
+
 # TRUNK CHECK
 # Every clock net from the root through the last gating level must lie on
 # Metal4 and Metal5 at the trunk width. The check must fail on a copy of

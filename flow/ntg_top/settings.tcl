@@ -41,3 +41,11 @@ set metal3_adjustment 0.4
 set place_density 0.60
 set setup_margin 0.2   ;# ns, for the skew that the clock tree will add
 set scan_chains 8
+
+# CLOCK WIRES
+# Extraction at the slow corner gave the top's clock nets about 1.5 times the
+# wire capacitance of the Metal4 estimate (run signoff-6: 0.234 pF against
+# 0.146 pF on clknet_1_1_1_clk_regs). The register tree, which has more and
+# longer buffered levels than the gate tree, then came out up to 0.4 ns
+# later. The tree is built and balanced with that capacitance.
+set clock_wire_capacitance 2.5e-04   ;# pF/um, 1.5 times Metal4's

@@ -1,6 +1,10 @@
 source flow/scripts/corners.tcl
 load_stage placed
-set_wire_rc -clock -layer Metal4
+if {[info exists clock_wire_capacitance]} {
+    set_wire_rc -clock -resistance 6.31424E-04 -capacitance $clock_wire_capacitance
+} else {
+    set_wire_rc -clock -layer Metal4
+}
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
@@ -92,12 +96,12 @@ proc clock_walk {net parent} {
     return $below
 }
 
-proc walk_clock_tree {} {
+proc walk_clock_tree {{clock_port clk}} {
     set ::children [dict create]
     set ::registers [dict create]
     set ::direct [dict create]
     set ::gated [dict create]
-    clock_walk [[[ord::get_db_block] findBTerm clk] getNet] port
+    clock_walk [[[ord::get_db_block] findBTerm $clock_port] getNet] port
 }
 
 # ROOTS AT THE CLK PIN
@@ -191,10 +195,6 @@ if {[llength $far_srams]} {
         -location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - $keepout - 4.0}]] \
         -buffer_name clkbuf_sram_far -net_name clk_sram_far
 }
-if {$level eq "ntg_top"} {
-    source flow/ntg_top/clock.tcl
-}
-detailed_placement
 
 # BRANCH PADDING
 # Early branches are padded until no register leads the latest one by more
@@ -202,8 +202,9 @@ detailed_placement
 # tree's. A balance point is a clock gate (with its whole subtree), a
 # gate-free branch whose registers arrive within one pad of the skew, or the
 # registers that a buffer drives beside its buffers. Gates behind one
-# buffer share the pads they all need. Pads go in after legalization, which
-# moved the placed tree's latest register by 0.06 ns (run trial-10).
+# buffer share the pads they all need. In the partition pads go in after
+# legalization, which moved the placed tree's latest register by 0.06 ns
+# (run trial-10). The top pads its branches inside its own clock script.
 proc is_clock_gate {name} {
     string match *lgcp* [[[[ord::get_db_block] findInst $name] getMaster] getName]
 }
@@ -262,15 +263,13 @@ proc insert_pads {point count} {
     }
 }
 
-if {$level eq "port_engine"} {
-    set ::clock_tree_built 1
-    read_stage_constraints
-    set_propagated_clock [all_clocks]
-    set clock_skew 0.28   ;# ns
-    set pad_delay 0.14    ;# ns, sg13g2_buf_8 or sg13g2_buf_2 into one load at the slow corner
-    set all_registers [walk_clock_tree]
+# Pads early balance points below a clock port until no register leads the
+# latest one by more than skew, in up to three rounds.
+proc pad_branches {clock_port skew pad_delay} {
+    global level
+    set all_registers [walk_clock_tree $clock_port]
     estimate_parasitics -placement
-    set points [balance_points port [expr {$clock_skew - $pad_delay}]]
+    set points [balance_points port [expr {$skew - $pad_delay}]]
     for {set round 1} {$round <= 3} {incr round} {
         estimate_parasitics -placement
         lassign [arrival_range $all_registers] earliest latest
@@ -279,7 +278,7 @@ if {$level eq "port_engine"} {
         set pads [dict create]
         foreach point $points {
             lassign [arrival_range [dict get $::registers $point]] low high
-            set count [expr {min(int(ceil(($latest - $clock_skew - $low) / $pad_delay)), int(floor(($latest - $high) / $pad_delay)))}]
+            set count [expr {min(int(ceil(($latest - $skew - $low) / $pad_delay)), int(floor(($latest - $high) / $pad_delay)))}]
             if {$count > 0} {
                 dict set pads $point $count
             }
@@ -308,9 +307,26 @@ if {$level eq "port_engine"} {
                 incr added $count
             }
         }
-        puts [format "RESULT %s cts padding round %d registers %.3f to %.3f ns, %d pads" $level $round $earliest $latest $added]
+        puts [format "RESULT %s cts padding %s round %d registers %.3f to %.3f ns, %d pads" $level $clock_port $round $earliest $latest $added]
         if {$added == 0} break
     }
+    estimate_parasitics -placement
+    lassign [arrival_range $all_registers] earliest latest
+    puts [format "RESULT %s cts padded %s registers %.3f to %.3f ns" $level $clock_port $earliest $latest]
+}
+
+if {$level eq "ntg_top"} {
+    source flow/ntg_top/clock.tcl
+}
+detailed_placement
+
+if {$level eq "port_engine"} {
+    set ::clock_tree_built 1
+    read_stage_constraints
+    set_propagated_clock [all_clocks]
+    set clock_skew 0.28   ;# ns
+    set pad_delay 0.14    ;# ns, sg13g2_buf_8 or sg13g2_buf_2 into one load at the slow corner
+    pad_branches clk $clock_skew $pad_delay
     detailed_placement
 }
 

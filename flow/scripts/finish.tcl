@@ -54,6 +54,44 @@ write_corner_parasitics final
 read_corner_parasitics final
 report_corner_slacks final
 report_clock_figures final
+
+# BOUNDARY CLOCK
+# The top drives the partition's clk pin ahead of its own registers by the
+# mean clock arrival of the registers that face it, those that an input
+# reaches or that drive an output, at the slow corner.
+if {$level eq "port_engine"} {
+    set latencies [register_latencies]
+    set facing [dict create]
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_name $port]
+        if {$name in {clk rst_n scan_en test_mode} || [string match scan_in* $name]} continue
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            set clock_pin [get_full_name [get_cells -of_objects $pin]]/CLK
+            if {[dict exists $latencies $clock_pin]} {
+                dict set facing $clock_pin [dict get $latencies $clock_pin]
+            }
+        }
+    }
+    foreach port [get_ports -filter "direction == output"] {
+        if {[string match scan_out* [get_name $port]]} continue
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            set clock_pin [get_full_name [get_cells -of_objects $pin]]/CLK
+            if {[dict exists $latencies $clock_pin]} {
+                dict set facing $clock_pin [dict get $latencies $clock_pin]
+            }
+        }
+    }
+    if {![dict size $facing]} {
+        error "no register faces the partition's pins"
+    }
+    set times [lsort -real [dict values $facing]]
+    set boundary [format "boundary_insertion_slow_ns %.3f min %.3f max %.3f registers %d" \
+        [mean $times] [lindex $times 0] [lindex $times end] [llength $times]]
+    puts "RESULT $level final $boundary"
+    set channel [open $build/$level/${level}_clock.txt w]
+    puts $channel $boundary
+    close $channel
+}
 set report $build/$level/final_timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
