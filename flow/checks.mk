@@ -18,9 +18,10 @@ scan-shift: $(CHECKS_BUILD)/port_engine/placed.odb $(CHECKS_BUILD)/ntg_top/place
 	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh scripts/scan_shift.sh port_engine
 	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh scripts/scan_shift.sh ntg_top
 
-# The check must fail on a partition netlist with two scan inputs swapped.
-scan-shift-test: $(CHECKS_BUILD)/port_engine/placed.odb
-	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh scripts/scan_shift.sh port_engine
+# The real levels must pass, and the check must fail on a partition netlist
+# with two scan inputs swapped, on four broken copies of the placed top and
+# on a step out of time.
+scan-shift-test: scan-shift
 	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh tests/cases/scan_shift/run.sh
 
 # FLAT TIMING

@@ -4,7 +4,9 @@ lassign $argv source chains output chain first second
 set names [dict create]
 set file [open $chains]
 while {[gets $file line] >= 0} {
-    regexp {^(\d+) (\d+) (\S+)$} $line -> index position name
+    if {![regexp {^(\d+) (\d+) (\S+) (\S+)$} $line -> index position name clock]} {
+        error "unreadable line in $chains: $line"
+    }
     if {$index == $chain && $position in [list $first $second]} {
         dict set names $position $name
     }
