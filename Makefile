@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: all test mutants model model-faults early check-floorplan ci signoff signoff-port_engine signoff-ntg_top figures clean
 
-all: route-port_engine route-ntg_top
+all: route-port_engine route-ntg_top handoff
 
 # FUNCTION
 
@@ -61,3 +61,4 @@ figures: build/port_engine/final.odb build/ntg_top/final.odb
 
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/handoff.mk

@@ -1,129 +1,397 @@
 Integration notes
 =================
 
-Jackfruit-NTG is delivered as one hard block, ``ntg_top``, of 5,599.68 x
-1,980.72 um (11.091 mm2) on IHP SG13G2. The partition outline was fixed at RTL
-freeze, and the top strip grew from 72 to 96 rows after it, for routing. It contains four placed copies of the partition
-``port_engine`` and routes up to TopMetal2. The lane ports lie on the south
-edge in port order, and every other pin lies on the north edge. Pin names and
-their function are given in the :doc:`interface specification <interface>`,
-and the floorplan and timing budgets in the :doc:`specification <plan>`.
+Jackfruit-NTG is delivered as one hard block, ``ntg_top``, of 5,599.68 x 1,980.72 um
+(11.091 mm2) on IHP SG13G2. It contains four placed copies of the partition ``port_engine``
+(1,357.44 x 1,557.36 um each) along its south edge and the top's own logic and two SRAMs in a
+strip along its north edge. It routes up to TopMetal2. Pin names and functions are given in
+the :doc:`interface specification <interface>`, and the floorplan, clocking and budgets in
+the :doc:`specification <plan>`.
 
-The outline was derived from the measured areas of the frozen RTL, with the
-strip sized for its wiring. The LEF written with the final database is the reference for pin
-positions.
+The partition is signed off (SIGNOFF PASS in run signoff-6). The top is not: run signoff-6
+ends SIGNOFF OPEN, with the items listed under Open items below. The figures in these notes
+come from run signoff-6 unless another run is named. The partition's database in that run is
+the one built in signoff-5, signed off again.
+
+Pins
+----
+
+Every signal pin is a 0.20 um Metal4 pin on the north or south edge, except ``clk``, which
+is 0.40 x 2.00 um. The positions below are from the west edge in the LEF of run signoff-6,
+which is the reference for pin positions.
+
+========  =====================================================  =====  ==================
+Edge      Pins                                                   Count  x (um)
+========  =====================================================  =====  ==================
+South     ``lane0_tx_*``, ``lane0_rx_*``                         40     786 to 824
+South     ``lane1_tx_*``, ``lane1_rx_*``                         40     2,173 to 2,211
+South     ``lane2_tx_*``, ``lane2_rx_*``                         40     3,215 to 3,253
+South     ``lane3_tx_*``, ``lane3_rx_*``                         40     4,602 to 4,640
+North     ``s_axi_*``                                            120    785 to 900
+North     ``axi_aclk``, ``axi_aresetn``, ``scan_en``,            12     1,189 to 1,200
+          ``scan_in[7:0]``, ``test_mode``
+North     ``rst_n``                                              1      2,779
+North     ``clk``                                                1      2,800 (middle)
+North     ``tc_tick``, ``tc_time[5:0]``, ``tc_valid``, ``irq``   9      3,800 to 3,808
+North     ``scan_out[7:0]``                                      8      5,200 to 5,207
+========  =====================================================  =====  ==================
+
+Each lane's pins lie near its partition's lane pins, and the lane partners must abut the south
+edge in port order. The ``scan_out`` pins sit where the chains end and will move with the new
+chain order given under Test.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets, drivers and loads are the specification's (section Budgets) and are carried by the
+hand-off SDC. The chip must meet the outside part of each budget.
+
+=============================  ===============================  ==================  ======
+Pins                           Outside delay                    Driver assumed      Load
+=============================  ===============================  ==================  ======
+``laneN_*``                    3.5 ns in and out, ``clk``       ``sg13g2_buf_2``    10 fF
+``s_axi_*``                    9 ns of 20 ns in and out,        ``sg13g2_buf_4``    20 fF
+                               ``aclk``
+``tc_*``                       5.5 ns in and out, ``clk``       ``sg13g2_buf_8``    50 fF
+``irq``                        5.5 ns out, ``clk``                                  50 fF
+``scan_*``, ``test_mode``      20 ns of the 40 ns shift         ``sg13g2_buf_4``    20 fF
+                               period, 5 ns in ``func``
+``rst_n``, ``axi_aresetn``     asynchronous, wire bounded to    ``sg13g2_buf_4``
+                               10 ns (40 ns in ``shift``)
+``clk``, ``axi_aclk``                                           ``sg13g2_buf_8``
+=============================  ===============================  ==================  ======
+
+The inside of the block gets the rest of each period: 6.2 ns for the lanes, 10.4 ns for AXI4-Lite
+and 4.2 ns for time-codes and ``irq``, after the setup uncertainty. Each outside delay counts
+from the clock at the block's registers, not at the ``clk`` pin. The hand-off SDC names, for each
+corner, a register clocked near the mean arrival as the reference pin of every port delay. The
+chip's registers that face these pins must therefore be clocked at the block's mean register
+arrival, given below. The block's port registers lie within 0.304 ns of that mean (sign-off,
+signoff-6).
 
 Clocks
 ------
 
 The block takes two clocks from one source:
 
-* ``clk`` at 100 MHz, on the pin at the middle of the north edge,
-* ``axi_aclk`` at 50 MHz, whose rising edges fall on every other ``clk``
-  rising edge.
+* ``clk`` at 100 MHz,
+* ``axi_aclk`` at 50 MHz, whose rising edges fall on every other ``clk`` rising edge.
 
-There are no asynchronous clocks. The block's SDC times the two clocks
-together, so a path from one domain to the other gets 10 ns. The chip must
-therefore deliver both to the pins phase aligned, and any skew between the two
-pins comes out of that 10 ns. Inside the block the ``aclk`` tree is balanced to
-the ``clk`` registers that the AXI slave talks to.
+There are no asynchronous clocks. The SDC times the two clocks together, so a path from one
+domain to the other gets 10 ns. The chip must deliver both to the pins phase aligned, and any
+skew between the two pins comes out of that 10 ns. In ``shift`` both clocks run at 25 MHz with
+aligned edges.
 
-In ``shift`` both clocks run at 25 MHz (40 ns).
+The top's tree drives each partition's ``clk`` pin ahead of the top's registers by about the
+partition's own insertion, so that the registers of both levels are clocked together. The mean
+arrival at the registers, measured by sign-off from each clock pin, is:
+
+===========================================  ========  ========  ========  =========
+Clock path                                   slow      typical   fast      Run
+===========================================  ========  ========  ========  =========
+``clk`` pin to the top's registers           2.823 ns  1.735 ns  1.197 ns  signoff-6
+``axi_aclk`` pin to the top's registers      2.672 ns  1.703 ns  1.228 ns  signoff-6
+Partition ``clk`` pin to its registers       1.420 ns  0.918 ns  0.646 ns  signoff-6
+===========================================  ========  ========  ========  =========
+
+The flow's own figures at slow, from the latest edge at each register, are:
+
+* The top's registers are clocked 2.853 to 3.748 ns after ``clk`` (mean 3.091 ns, skew 0.896 ns,
+  5,010 registers, latest edge).
+* The partition ``clk`` pins are reached at 1.381 ns (``u_port0``), 1.402 ns (``u_port1``),
+  1.503 ns (``u_port2``) and 1.484 ns (``u_port3``).
+* Inside a partition the registers are clocked 1.368 to 1.857 ns after its pin (mean 1.560 ns,
+  6,817 registers, signoff-5).
+
+The partition's insertion exceeds the plan's budget of 1.2 ns, which stands as an open item. The
+top was balanced to the partition's actual views, so the chip sees one tree of about 2.8 ns at
+slow.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``axi_aresetn`` the AXI domain. Both are active
-low. They may be asserted at any time without a clock and released at any
-time, because each is released through a synchronizer of its own domain
-inside the block. Either may be asserted alone, and the interface
-specification gives what each port shows then.
+``rst_n`` resets the core and ``axi_aresetn`` the AXI4-Lite slave. Both are active low. Either
+may be asserted at any time without a clock and released at any time, because each is released
+through a two-flop synchronizer of its own domain inside the block. Either may be asserted alone,
+and no port accepts a transfer while the logic behind it is in reset. The interface
+specification, section Resets, gives the cycle-exact behaviour.
 
-With ``test_mode`` at 1 the reset synchronizers are bypassed, so in test the
-two reset pins reach the flops directly. The chip's test control must hold
-them high while shifting.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
 
-Test
-----
+   * - Reset
+     - While it is asserted alone
+     - After it is released
+   * - ``rst_n``
+     - The four port engines, ``top_regs``, the crossbar, route check, statistics, time-code and
+       interrupt logic are in reset. Every ``laneN_rx_ready`` and ``laneN_tx_valid`` is low, and
+       ``irq`` and ``tc_valid`` are low. The AXI4-Lite slave stays up, and accesses to core
+       registers end with SLVERR (reads return 0). A core access in progress is abandoned whole.
+     - The top's logic leaves reset 2 ``clk`` cycles after ``rst_n`` rises and the port engines
+       4 cycles after it, and ``laneN_rx_ready`` rises 5 cycles after it. Every link restarts
+       with a disconnect, and the first FCT leaves 262 cycles after ``rst_n`` rises. The
+       expected-sequence table, the statistics and the in-flight table are cleared in 256, about
+       512 and 1,024 cycles. The stream table keeps its contents and every ``STREAM_EN`` is 0.
+   * - ``axi_aresetn``
+     - Only the AXI4-Lite slave is in reset. Traffic and checking go on. A core access already in
+       progress completes once, and one launched as the reset asserts is dropped whole.
+     - The slave holds ``s_axi_awready`` and ``s_axi_arready`` low until the core side has
+       finished any access in progress, then serves accesses again. An access in the first cycle
+       after the release is served normally.
 
-The block is full scan, with 8 chains at the top level. Chain k runs through
-the top's own segment and then chain k of partitions 0 to 3 in port order,
-with a lockup latch wherever it changes clock. In shift ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 25 MHz. Clock gates take their test
-enable, so every flop shifts. The SRAMs' BIST pins are tied off, and the
-block offers no memory BIST.
-
-Pin timing
-----------
-
-The port budgets, drivers and loads are the specification's, and the block's
-hand-off SDC carries them. The chip must meet the outside part of each budget.
-
-==========================  ===========================  ================  =====
-Pins                        Outside delay in ``func``    Driver assumed    Load
-==========================  ===========================  ================  =====
-``lane0_`` to ``lane3_``    3.5 ns in and out, ``clk``   ``sg13g2_buf_2``  10 fF
-``s_axi_``                  9 ns in and out, ``aclk``    ``sg13g2_buf_4``  20 fF
-``tc_``                     5.5 ns in and out, ``clk``   ``sg13g2_buf_8``  50 fF
-``irq``                     5.5 ns out, ``clk``          (output only)     50 fF
-==========================  ===========================  ================  =====
-
-The lane budget assumes that the lane partners abut the south edge. The
-time-code and interrupt budgets allow for a route across the die.
+The handshake between the domains needs ``rst_n`` low for at least 3 ``axi_aclk`` cycles and
+core resets at least 4 ``axi_aclk`` cycles apart. With ``test_mode`` at 1 the reset synchronizers
+are bypassed, so the chip's test control must hold both reset pins high while the chains shift.
 
 Power
 -----
 
-The block's supply pins are its TopMetal2 straps. The chip connects its grid
-to them, and routes no signal over the block because the block uses every
-routing layer.
+The block has one supply, ``VDD`` and ``VSS``, at 1.08 V, 1.20 V and 1.32 V at the slow, typical
+and fast corners. Its supply pins are TopMetal2 straps, 5.0 um wide at a 60 um pitch for each
+net, ``VDD`` and ``VSS`` alternating every 30 um. They run east to west across the block and end
+6.16 um inside the west and east edges. TopMetal2 is the kit's top layer, so the chip's grid
+joins the straps at those ends or through a ring of its own around the block.
 
-The static IR limit inside the block is 3% per rail, counted from those pins.
-It is shared as 1.5% in the top's grid and 1.5% in each partition's grid,
-because the drops of the two levels add. The chip's own drop up to the pins
-comes on top of that and is the chip's to budget.
+Inside the block the grid is as follows:
+
+* a ring of TopMetal1 and TopMetal2, 5.0 um wide with 2.0 um spacing, inside the outline,
+* the TopMetal2 straps, which cross every partition and join its TopMetal1 supply straps (2.20 um
+  at a 50.40 um pitch),
+* Metal1 rails with TopMetal1 straps of their own (2.20 um at 50.40 um) in the top strip, the
+  channels and the south band, because Metal1 and TopMetal2 both run horizontally,
+* Metal5 straps over every SRAM, which cross the SRAMs' Metal4 supply pins.
+
+The specification's static IR limit is 3% per rail, shared as 1.5% for the top's grid and 1.5%
+for each partition's grid, because the drops of the two levels add. Sign-off computes the top's
+drop from its ring, so the chip's own drop up to the ring comes on top of the 3% and is the
+chip's to budget.
+
+===============  ======  =========================  ========
+Level            Limit   Static drop, worst rail    Power
+===============  ======  =========================  ========
+``ntg_top``      1.5%    0.10% (1.18 mV)            151.2 mW
+``port_engine``  1.5%    0.05% (0.58 mV)            32.2 mW
+===============  ======  =========================  ========
+
+The top's power includes its four partitions. Both are from sign-off in run signoff-6.
+
+Keep-outs and routing layers
+----------------------------
+
+The partitions route Metal2 to TopMetal1 and the top Metal2 to TopMetal2, so the block uses
+every layer from Metal2 up. The LEF obstructs Metal1 to TopMetal2 over the whole outline,
+except two strips 6.16 um wide along the west and east edges that hold none of the block's
+shapes. The chip must route nothing over the block and reaches the pins from outside the north
+and south edges. No part of the block lies outside its outline.
+
+The clock trunks inside the block run on Metal4 and Metal5 at 0.40 um, twice the minimum width.
+The layout has no metal fill, and the kit's density rules were not run at either level.
+
+Test
+----
+
+The block is full scan with ``sg13g2_sdfrbpq_1`` flops and 8 chains. In ``shift``, ``scan_en``
+and ``test_mode`` are 1 and both clocks run at 25 MHz. Clock gates take ``test_mode`` as their
+test enable, so every flop shifts. A lockup latch (``scan_lockup_*``) is placed wherever a chain
+passes from the ``aclk`` registers to the ``clk`` registers. The SRAMs' BIST pins are tied off,
+and the block has no memory BIST.
+
+========================  =====  ==================================================
+Port                      Dir    Function
+========================  =====  ==================================================
+``scan_in[7:0]``          in     Input of chain k
+``scan_out[7:0]``         out    Output of chain k
+``scan_en``               in     Shift when 1
+``test_mode``             in     Test enable of the clock gates and bypass of the reset
+                                 synchronizers, held at 0 in functional use
+========================  =====  ==================================================
+
+Chain k runs from ``scan_in[k]`` through chain k of partitions 0, 1, 2 and 3 in port order, then
+through the top's own segment to ``scan_out[k]``. The partition chains' lengths are from the shift
+simulation of run signoff-6. The top's segments and the totals are taken from the first run with
+this order.
+
+=====  ===========================  =================  ===============
+Chain  Each partition's chain k     Top's segment      Total
+=====  ===========================  =================  ===============
+0      853
+1      853
+2      853
+3      853
+4      853
+5      853
+6      853
+7      846
+=====  ===========================  =================  ===============
 
 Hand-off views
 --------------
 
-The Makefile's hand-off target writes every view to ``build/handoff/``. Views
-are built from the repository and never committed.
+``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``. It writes them
+from each level's final database, its GDS and the parasitics of its sign-off run, and never
+starts a flow stage. Under ``make`` it follows both routes. A missing input stops it with the
+name of the target that makes it, so on a fresh checkout ``make`` stops there until
+``make signoff`` has written the parasitics. The views are built from the repository and never
+committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 34
+   :widths: 20 50 30
 
    * - View
      - Contents
-     - Corners or modes
+     - Files
    * - GDS
-     - ``ntg_top`` with the partitions and SRAMs
-     -
-   * - LVS netlist
-     - ``ntg_top``, for chip LVS
-     -
+     - A copy of the GDS that sign-off read, with the kit's cells and SRAMs and, at the top, the
+       partition
+     - ``LEVEL.gds``
    * - LEF
-     - Abstracts of ``ntg_top`` and ``port_engine``
-     -
+     - Abstract with pins, supply pins, obstructions by layer and antenna figures
+     - ``LEVEL.lef``
    * - Liberty
-     - Timing models of ``ntg_top`` and ``port_engine``
-     - slow, typical, fast
+     - Timing model of each corner in ``func``
+     - ``LEVEL_CORNER.lib``
+   * - Verilog
+     - Netlist without and with supply pins, fill cells left out. The top's holds the four
+       partitions as cells
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+   * - LVS netlist
+     - SPICE netlist that includes the kit's cell and SRAM netlists and, at the top, the
+       partition's
+     - ``LEVEL.cdl``
    * - SPEF
-     - Extracted parasitics of each level
-     - rc max, nom, min
+     - Sign-off parasitics of each corner
+     - ``LEVEL_CORNER.spef``
    * - SDC
-     - Constraints of each level
-     - ``func``, ``shift``
+     - Constraints of each mode at each corner, as sign-off reads them
+     - ``LEVEL.MODE.CORNER.sdc``
    * - Timing reports
-     - Derated setup and hold reports of each level
-     - setup at slow, hold at slow and fast
+     - Summary and the five worst setup and hold paths of each path group
+     - ``timing/LEVEL.MODE.CORNER.rpt``
+   * - Trunk check
+     - Report of ``scripts/check_trunks.tcl`` on the final database
+     - ``LEVEL_trunks.rpt``
 
-The corners are slow at 1.08 V and 125 °C, typical at 1.20 V and 25 °C, and
-fast at 1.32 V and -40 °C. The slow Liberty carries the long-life grade, with
-``max_transition`` capped at 0.8 ns. Its delays are the kit's, and the aging
-and OCV derates (1.134 late and 0.95 early on cells and SRAMs, 1.05 and 0.95
-on nets) are in the SDC. A chip that times the block from the Liberty must
-apply the same derates. The fast views are unaged with 5% OCV.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the modes
+``func`` and ``shift``. The target reads every LEF and Liberty file back once in OpenROAD and
+fails unless each loads and its pins match the abstract's (``build/handoff/read_back.log``).
+
+Long-life grade
+~~~~~~~~~~~~~~~
+
+The grade is applied as in sign-off. At the slow corner the cells and SRAMs are timed with the
+grade's Liberty, which is the kit's with ``max_transition`` capped at 0.8 ns and the delays
+unchanged. The aging and OCV derates are in the SDC: 1.134 late (cell delays and checks) and
+0.95 early on cells, 1.05 and 0.95 on nets. The typical and fast corners use the kit's views with
+5% OCV. The kit's fast SRAM views are characterized at -55 °C and are used at -40 °C.
+
+* The SDC files carry the derates and uncertainty of their corner.
+* The timing models hold no derate and no clock uncertainty, because OpenSTA's
+  ``write_timing_model`` leaves them out of its tables. Each file names in its header the derates
+  that sign-off applies, and the chip must apply them to the block's cell, as the top's own SDC
+  does to the partition. Setup and hold constraints are scalars, and the supply pins appear as
+  plain input pins.
+* The timing reports are made in ``sta`` from the hand-off netlist, SDC and SPEF alone, with the
+  kit's and the grade's Liberty, and state their derates and uncertainty at the head.
+
+Notes on the views
+~~~~~~~~~~~~~~~~~~
+
+* The partition's LEF is the abstract that the top was built from, with antenna figures added.
+  The target writes it again from the final database and stops if it differs from the one the
+  top read.
+* Each signal pin of the LEF carries the gate area of every cell input on its net and the
+  diffusion area of its drivers and antenna diodes, from the cells' LEF, on the pin's layer.
+  Metal inside the block is not counted. Unread inputs carry no figure (``cfg_addr[1:0]`` of the
+  partition, ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_awprot`` and ``s_axi_arprot``
+  of the top).
+* The SPEF files are sign-off's. The slow and fast files scale capacitance through
+  ``*C_UNIT`` (1.12 pF and 0.88 pF), the typical file is nominal. The partition's files divide
+  names with ``|`` because its flat names hold ``/``.
+* The clock tree's buffers under a kept module carry plain slashes in every view, as in
+  sign-off's parasitics (``clkbuf_0_u_sched/g_deadline[9].gated_clk``).
+* The partition's grid rails and strap vias reach 0.24 um past its west and east edges and
+  0.63 um past its south and north edges in its GDS. The top keeps its rows one row clear of
+  the partitions, and its own GDS lies within its outline.
+* The LVS netlist names the kit's files by their installed path and the partition's by a path
+  relative to the top's file. The kit's three SRAM netlists each define the same 42 leaf cells
+  (``RSC_IHPSG13_*``), so a reader that refuses a second definition must be told to accept
+  identical ones.
+* Sign-off reads the flow platform's copies of the typical and fast cell Liberty (revision
+  0.1.3), while the flow and the hand-off read the kit's (revision 0.1.4). The hand-off reports
+  at those corners therefore differ from sign-off's, as in the table below.
+
+Hand-off timing
+~~~~~~~~~~~~~~~
+
+The hand-off reports of run signoff-6's databases give the following worst slacks. No endpoint
+fails at any corner except in the top's hold at slow.
+
+===============  ======  ==========  ==========  =========  ==========================
+Level            Mode    Corner      Setup (ns)  Hold (ns)  Sign-off setup, hold (ns)
+===============  ======  ==========  ==========  =========  ==========================
+``port_engine``  func    slow        0.237       0.087      0.237, 0.087
+``port_engine``  func    typical     1.358       0.087      1.378, 0.114
+``port_engine``  func    fast        1.815       0.065      1.827, 0.082
+``port_engine``  shift   slow        27.367      0.087      27.367, 0.087
+``ntg_top``      func    slow        0.676       -0.003     0.676, -0.003
+``ntg_top``      func    typical     2.609       0.113      2.619, 0.154
+``ntg_top``      func    fast        3.157       0.047      3.167, 0.081
+``ntg_top``      shift   slow        13.646      -0.003     13.646, -0.003
+===============  ======  ==========  ==========  =========  ==========================
+
+The top's hold miss at slow is one endpoint in each mode (TNS -0.003 ns), listed as
+``ntg_top:slack`` below. With the flow platform's typical and fast views in place of the kit's,
+the partition's hand-off files give sign-off's figures at those corners within 2 ps.
+
+Open items
+----------
+
+These stand in the pending list of the sign-off configuration, with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Item
+     - Figure
+     - Run
+   * - ``ntg_top:slack``
+     - Hold -0.003 ns at slow in ``func`` and ``shift`` on 1 of 10,700 endpoints, ``scan_in[3]``
+       into the first flop of top chain 3. Not yet fixed.
+     - signoff-6
+   * - ``flat_hold``
+     - Flat timing of the top with its four partitions misses hold at slow by up to 0.127 ns
+       (TNS -0.159 ns), on the same scan input and on two outputs of ``u_port1`` into top
+       registers (-0.014 and -0.011 ns). The top's sign-off reads the partitions through their
+       timing models and passes these two. Not yet fixed.
+     - signoff-6
+   * - ``ntg_top:equiv``, ``ntg_top:rtl``
+     - Open on the 8 ``scan_in`` pins of ``u_port0`` alone, which the proof cannot see the
+       partition ignore while ``scan_en`` is low. The partition's own checks and the top's scan
+       shift simulation stand in.
+     - signoff-6
+   * - ``trunk_check``
+     - Clock wires below Metal4 longer than the 6 um pin drop: 41 in the partition (the longest
+       37.64 um) and 11 at the top (the longest 12.20 um). Every trunk net has the 0.40 um rule
+       on Metal4 and Metal5.
+     - signoff-6
+   * - ``clock_insertion``
+     - The partition's insertion is 1.42 ns at slow in sign-off against the plan's 1.2 ns.
+     - signoff-5
+   * - ``cells_limit``
+     - The specification's cell limits are 36,000 and 24,000, twice the requirements' estimates.
+       The design has 30,849 and 18,367 synthesized cells.
+     - signoff-6
+
+Beyond the pending list, the following were not done or not checked:
+
+* No stricter antenna deck has looked across the partition edge. The top places a diode beside
+  each partition input and each gate that a partition output drives, and its antenna check
+  passes.
+* The top's DRC runs the kit's main rules only, and the density rules were not run.
+* No tool has read the LVS netlists back, because of the SRAM netlists' repeated leaf cells.
 
 Known risks
 -----------
@@ -140,7 +408,7 @@ Known risks
      - The SRAMs lie as unrotated strips on the west side with their pins
        facing the logic. An east column of about 400 um carries north-south
        traffic, so no datapath crosses an SRAM. Each trunk wire is budgeted at
-       three Metal5 tracks over the SRAMs, and utilization is 55.3%.
+       three Metal5 tracks over the SRAMs.
      - ``scripts/check_floorplan.tcl`` in CI, sign-off routing, grid and ir
    * - A token must release its first character within 4 cycles, and the
        transmitter must be quiet within 4 after an error or disconnect.
