@@ -858,8 +858,7 @@ engine's tables and its first packet are counted from the port engine's own rele
 
 - While the core is in reset, every ``laneN_rx_ready`` is low, every ``laneN_tx_valid`` is low,
   ``irq`` and ``tc_valid`` are low, and AXI accesses that reach core registers end with SLVERR
-  (reads return 0). The slave sees a core reset up to 3 ``axi_aclk`` cycles after ``rst_n``
-  falls, and an access that it accepts in that time is dropped by the core and ends with SLVERR.
+  (reads return 0). Their timing is given after this list.
 - A core access in progress when the core reset asserts is abandoned whole and ends with SLVERR:
   a write is done entirely or not at all. A request left over from before a core reset is never
   executed after it.
@@ -881,6 +880,27 @@ engine's tables and its first packet are counted from the port engine's own rele
   number in its STATE word, and packets of the stream still in the router at the reset check
   clean, because the receiver takes the first arrival of each stream after the reset as in order
   (see Checking).
+
+The AXI slave sees a core reset through a two-flop synchronizer on ``axi_aclk``, at the second
+``axi_aclk`` rising edge after ``rst_n`` falls and never sooner. Until then it passes accesses to
+the core as usual, and the core, already in reset, drops them. From that edge until ``rst_n`` rises
+it answers accesses to core registers itself, without waiting for the core. We number the
+``axi_aclk`` rising edges from the first after ``rst_n`` falls (edge 1). A handshake completes at
+the edge that samples valid and ready high (for a write, the address and data handshakes complete
+together), and a response comes at the edge from which BVALID or RVALID is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Address handshake
+     - Response
+   * - At edge 2 or later, with ``rst_n`` still low
+     - SLVERR at the next edge
+   * - At edge 1
+     - SLVERR at edge 3
+   * - Before edge 1, with no response before edge 2
+     - At edge 4 at the latest
 
 The handshake between the two domains needs ``rst_n`` low for at least 3 ``axi_aclk`` cycles and
 core resets at least 4 ``axi_aclk`` cycles apart. A shorter pulse can let an access started just

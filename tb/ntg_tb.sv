@@ -241,6 +241,84 @@ module ntg_tb;
     end
   end
 
+  // AXI RESPONSES AT A CORE RESET
+  // Edge 1 is the first aclk edge that finds rst_n low, and the slave sees the reset at edge 2. A
+  // handshake at edge 2 or later, with rst_n still low, answers SLVERR at the next edge. One at
+  // edge 1 answers SLVERR at edge 3, and an earlier one with no response before edge 2 answers
+  // by edge 4.
+  longint aclk_edge;
+  longint core_fall_edge = -1;          // edge 1 of the last core reset
+  longint core_release_edge = -1;       // first edge that finds rst_n high again
+  longint write_handshake = -1;
+  longint read_handshake = -1;
+  logic [15:0] write_address;
+  logic [15:0] read_address;
+  int unsigned reset_answers_judged[3]; // handshake at edge 2 or later, at edge 1, earlier
+
+  function automatic bit core_mapped(logic [15:0] address);
+    return address[15:8] == 8'h00 || (address[15:12] >= 4'h1 && address[15:12] <= 4'h4);
+  endfunction
+
+  function automatic void judge_reset_answer(string kind, logic [15:0] address, longint handshake, longint rise,
+                                             logic [1:0] resp);
+    longint f = core_fall_edge;
+    logic [1:0] error = core_mapped(address) ? 2'b10 : 2'b11;
+    bit held = core_release_edge < 0 || core_release_edge > f + 1;
+    string what;
+    if (f < 0 || !held || (core_release_edge >= 0 && handshake >= core_release_edge))
+      return;
+    what = $sformatf("%s of 0x%04h with its handshake at edge %0d of a core reset: response %0d at edge %0d", kind,
+                     address, handshake - f + 1, resp, rise - f + 1);
+    if (handshake >= f + 1) begin
+      reset_answers_judged[0]++;
+      if (rise != handshake + 1 || resp != error)
+        fail($sformatf("%s, expected %0d at edge %0d", what, error, handshake - f + 2));
+    end else if (handshake == f) begin
+      reset_answers_judged[1]++;
+      if (rise != f + 2 || resp != error)
+        fail($sformatf("%s, expected %0d at edge 3", what, error));
+    end else if (rise >= f + 1) begin
+      reset_answers_judged[2]++;
+      if (rise > f + 3)
+        fail($sformatf("%s, expected one by edge 4", what));
+    end
+  endfunction
+
+  always @(posedge axi_aclk) begin
+    aclk_edge++;
+    if (!armed || !axi_aresetn || test_mode) begin
+      core_fall_edge = -1;
+      core_release_edge = -1;
+      write_handshake = -1;
+      read_handshake = -1;
+    end else begin
+      if (!rst_n && (core_fall_edge < 0 || core_release_edge >= 0)) begin
+        core_fall_edge = aclk_edge;
+        core_release_edge = -1;
+      end
+      if (rst_n && core_fall_edge >= 0 && core_release_edge < 0)
+        core_release_edge = aclk_edge;
+
+      // A response seen high here rose at the edge before
+      if (s_axi_bvalid && write_handshake >= 0) begin
+        judge_reset_answer("write", write_address, write_handshake, aclk_edge - 1, s_axi_bresp);
+        write_handshake = -1;
+      end
+      if (s_axi_rvalid && read_handshake >= 0) begin
+        judge_reset_answer("read", read_address, read_handshake, aclk_edge - 1, s_axi_rresp);
+        read_handshake = -1;
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        write_handshake = aclk_edge;
+        write_address = s_axi_awaddr;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        read_handshake = aclk_edge;
+        read_address = s_axi_araddr;
+      end
+    end
+  end
+
   // RUN CONTROL
   string   test_name = "workload";
   int      seed = 1;
@@ -968,6 +1046,7 @@ module ntg_tb;
 
     reorder_and_duplicate_at_five();
     fct_on_way_at_injected_disconnect();
+    disconnect_past_end();
     reorder_under_lane_stalls();
     reorder_against_table_writes();
     finish_run();
@@ -1168,6 +1247,54 @@ module ntg_tb;
     check_lane_credit(2, "FCTs on their way at injected disconnects");
     u_router.disc_delay[2] = 0;
     u_router.fct_on_disc[2] = 1'b0;
+  endtask
+
+  // DISCONNECT RULE PAST THE END MARKER
+  // PARAM 255 lies beyond every end marker, so the disconnect takes character E + 1 and its DISC
+  // word follows the word that carries the EOP. Every packet of stream 20 (20 bytes) is followed
+  // by one, so each starts in slot 0 after the quiet and has its last payload byte in slot 0.
+  // Stream 21 (random lengths) has one after every second packet. Every packet goes out whole and
+  // retires.
+  localparam int PAST_END_PACKETS = 16;
+
+  task automatic disconnect_past_end();
+    int counters[3] = '{S_RETIRED, S_TIMEOUT_INJ, S_DISCONNECTS};
+    logic [31:0] count_before[3];
+    logic [31:0] value;
+    int disconnects = u_router.disconnects_seen[2];
+    int sent = end_times[2].size();
+    int fired;
+
+    stream(2, 20, 3, 20, 0, 0, 16'h0000, 16'h2020);
+    stream(2, 21, 3, 0, 1, 0, 16'h0000, 16'h2121);
+    rule(2, 0, 20, 6'h3F, MODE_NTH, 1, ACT_DISCONNECT, 255);
+    rule(2, 1, 21, 6'h3F, MODE_NTH, 2, ACT_DISCONNECT, 255);
+    enable_streams(2, 64'h3 << 20);
+    foreach (counters[i])
+      read_counter(2, counters[i], count_before[i]);
+    generate_on(2, PAST_END_PACKETS);
+    wait_budgets();
+    wait_idle();
+
+    fired = u_sb.rule_fired[2][0] + u_sb.rule_fired[2][1];
+    $display("disconnect past the end marker: port 2 sent %0d packets, %0d of them followed by DISC",
+             end_times[2].size() - sent, fired);
+    if (end_times[2].size() - sent != PAST_END_PACKETS || fired < PAST_END_PACKETS / 2)
+      fail($sformatf("disconnect past the end marker: port 2 sent %0d whole packets with %0d rule firings, expected %0d and at least %0d",
+                     end_times[2].size() - sent, fired, PAST_END_PACKETS, PAST_END_PACKETS / 2));
+    if (u_router.disconnects_seen[2] - disconnects != fired)
+      fail($sformatf("disconnect past the end marker: the router saw %0d disconnects from port 2, the rules fired %0d times",
+                     u_router.disconnects_seen[2] - disconnects, fired));
+    foreach (counters[i]) begin
+      automatic int rise = (counters[i] == S_RETIRED) ? PAST_END_PACKETS : (counters[i] == S_DISCONNECTS) ? fired : 0;
+      read_counter(2, counters[i], value);
+      if (value - count_before[i] != rise)
+        fail($sformatf("disconnect past the end marker: port 2 %s rose by %0d, expected %0d", counter_name(counters[i]),
+                       value - count_before[i], rise));
+    end
+    rule(2, 0, 0, 0, MODE_OFF, 0, ACT_NONE, 0);
+    rule(2, 1, 0, 0, MODE_OFF, 0, ACT_NONE, 0);
+    pe_write(2, P_CTRL, CTRL_LINK_EN);
   endtask
 
   // DISCONNECT
@@ -1864,6 +1991,48 @@ module ntg_tb;
     u_sb.route_table[9] = kept;
   endtask
 
+  // ANSWERS TO ACCESSES AT A CORE RESET
+  // A read of ID or a write of TC_BOUND is requested at an aclk edge, and rst_n falls j clk cycles
+  // and 3 ns later, j = 0 to 5. The handshake then comes at edge 2 of the reset
+  // (j = 0, 1), at edge 1 (j = 2, 3) or before the fall (j = 4, 5). Each access answers SLVERR,
+  // and the AXI response check judges when.
+  task automatic answers_at_core_reset();
+    logic [2:0] resp;
+    logic [31:0] value;
+    int unsigned judged[3] = reset_answers_judged;
+
+    for (int write = 0; write < 2; write++) begin
+      for (int j = 0; j < 6; j++) begin
+        @(posedge axi_aclk);
+        fork
+          if (write)
+            write_resp(R_TC_BOUND, 32'h200, resp);
+          else
+            u_axi.read(R_ID, value, resp);
+          begin
+            cycles(j);
+            #(period_ns * 0.3);
+            rst_n = 1'b0;
+          end
+        join
+        if (resp != 3'b010 || (!write && value != 0))
+          fail($sformatf("%s with rst_n falling %0d clk edges after the request: answered %0d with 0x%08h, expected SLVERR and 0",
+                         write ? "write of TC_BOUND" : "read of ID", j, resp, write ? 32'h0 : value));
+        cycles(8);
+        #(period_ns * 0.4);
+        rst_n = 1'b1;
+        cycles(400);
+      end
+    end
+    reg_expect(R_TC_BOUND, 32'h100, "TC_BOUND after writes cut by core resets");
+    $display("answers at a core reset: %0d judged with the handshake at edge 2 or later, %0d at edge 1, %0d before the fall",
+             reset_answers_judged[0] - judged[0], reset_answers_judged[1] - judged[1], reset_answers_judged[2] - judged[2]);
+    for (int i = 0; i < 3; i++)
+      if (reset_answers_judged[i] - judged[i] < 4)
+        fail($sformatf("answers at a core reset: %0d accesses judged in case %0d, expected 4 or more",
+                       reset_answers_judged[i] - judged[i], i));
+  endtask
+
   task automatic test_reset_core();
     int duration;
     int repeats;
@@ -1880,6 +2049,7 @@ module ntg_tb;
     write_pending_at_core_reset(1, 0);
     write_pending_at_core_reset(0, 0);
     write_pending_at_core_reset(0, 1);
+    answers_at_core_reset();
 
     reset_both();
     measure_table_write(1, 4 * 50 + 2, duration);
