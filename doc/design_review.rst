@@ -380,3 +380,147 @@ against the design as it stood and is listed here with what was done.
      - ``test=reset_axi`` and ``test=reset_core`` with an access pending at
        both toggle parities
      - fixed
+
+Review of the scan order change
+-------------------------------
+
+After the RTL freeze the top's scan order was changed so that the partitions'
+``scan_in`` pins have the same source in the RTL and in the stitched netlist
+(the top's equivalence checks could not prove them otherwise). The change was
+read against the requirements and the plan before the top was rebuilt from
+it, by a reading that had no part in the change. It found these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 19 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 27
+     - Each ``scan_out[k]`` is now driven by the last flop of the top's
+       segment, 1,191 to 3,086 um from the ``scan_out`` pins in the placed
+       top, where partition 3's pins were 569 to 581 um away. In functional
+       mode ``scan_out`` keeps a 5 ns output budget, and after placement
+       ``scan_out[1]`` had +0.623 ns against +1.745 ns before.
+     - medium
+     - The pins stay where the floorplan puts them. The flow buffers the
+       wire, and sign-off and flat timing judge the paths after routing.
+     - ``slack`` in the top's sign-off and ``make flat-timing``, func, slow
+     - open
+   * - 28
+     - The interface specification said that ``scan_out[k]`` repeats
+       ``scan_in[k]`` five shift cycles later in the RTL, where it is now four.
+     - medium
+     - The specification gives four shift cycles, one flop in each
+       partition, and the bench expects at least four.
+     - ``test=stats`` (scan task, latency 4 on every chain)
+     - fixed
+   * - 29
+     - The integration notes gave the old order.
+     - medium
+     - They give the new order, and that only chain 0 changes clock, from
+       ``clk`` to ``aclk`` at its end, through a lockup latch.
+     - Reading
+     - fixed
+   * - 30
+     - The README and the pending list described the frozen design and
+       blamed the RTL's scan stand-in for the open equivalence rows.
+     - medium
+     - The README records the change after freeze with its reason, and the
+       pending rows are read again against the top's next sign-off.
+     - The top's sign-off after the rebuild
+     - fixed
+   * - 31
+     - The partition's last sign-off ran its bench, coverage and mutants on
+       the top RTL and bench before the change, and the top's ``levels``
+       check asks for a pass on the same RTL.
+     - medium
+     - The partition's sign-off is run again before the top's.
+     - ``signoff run`` of ``port_engine``, then ``levels`` at the top
+     - fixed
+   * - 32
+     - ``[[inserted]]`` still named ``scan_in``, which the change no longer
+       rewires, so a swap of two ``scan_in`` bits into the partition would
+       go unseen by the equivalence checks.
+     - low
+     - Only ``scan_out`` is listed.
+     - ``equiv`` and ``rtl`` in the top's sign-off
+     - fixed
+   * - 33
+     - The stitch picks each chain's last flop by place alone, and that flop
+       now drives a chip pin. A synchronizer's first stage could end a chain
+       after another placement.
+     - low
+     - The stitch swaps a first stage away from a chain's end, and stops if
+       it cannot.
+     - ``crossings`` in the top's sign-off
+     - fixed
+   * - 34
+     - The top trace of the shift check had no failing case. A loop in the
+       top segment made it run without end, and a chain without a top
+       segment passed.
+     - low
+     - The trace keeps a visited set, fails a chain with no top flop or a
+       top flop on no chain, and each step has a time limit.
+     - ``make scan-shift-test``: partitions out of order, a looped top flop,
+       a segment left out, a time-out
+     - fixed
+   * - 35
+     - Nothing held the rule of a lockup latch wherever a chain changes
+       clock, since the zero-delay simulations raise both clocks together.
+     - low
+     - The trace compares the clocks of neighbouring scan cells and fails
+       a change with no lockup latch between them.
+     - ``make scan-shift-test`` with ``scan_lockup_0`` removed
+     - fixed
+
+Surviving mutants at the top
+----------------------------
+
+Two mutants of the top's sign-off survive a bench that was extended for the
+other two (an AXI access at a core reset now has the response timing of the
+interface specification, checked in every run). Each of the two changes no
+port and no register that any later cycle reads, for the reasons below. The
+reasons were reached by reading the RTL and by comparing every lane word of
+three runs with the true RTL's. No proof tool was run on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 19 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 36
+     - The in-flight table's read enable stays high during writes
+       (``sram_1024x64``, ``enable & ~write`` with ``~write`` at 1), and the
+       macro's model passes the written word to ``A_DOUT``.
+     - none
+     - None needed. ``pe_inflight`` loads the read data every cycle but uses
+       it only with ``decide_valid``, which is set exactly two cycles after a
+       retire or walker grant. The grants are one-hot, so the access in
+       between is that read, and after a write cycle ``decide_valid`` is
+       low.
+     - The mutants check (survivor)
+     - equivalent
+   * - 37
+     - ``pe_gen`` leaves ``emit_have_low`` at 1 after a word whose first slot
+       carries a payload byte and whose second none (``pe_gen.sv`` line
+       800).
+     - none
+     - None needed. That branch runs only for a word that is not the
+       packet's last, which happens only when a disconnect rule's PARAM lies
+       past the end marker. No payload character of the packet follows, and
+       every load of the emit stage and every rewind at a disconnect clears
+       the flag before it is read again.
+     - ``test=inject`` with a disconnect past the end marker, which reaches
+       the branch and checks every payload byte and the DISC after the end
+       marker; the mutants check (survivor)
+     - equivalent
