@@ -38,7 +38,7 @@ ci: test mutants four-state place-port_engine check-floorplan
 # the top in every mode, and the project's own checks. The partition's
 # sign-off runs beside the top's back end. A failing step does not stop
 # the ones after it, and the target fails at the end if any did.
-CHECK_STEPS = flat-timing four-state scan-shift check-trunks check-floorplan-port_engine check-floorplan-ntg_top figures
+CHECK_STEPS = flat-timing boundary-timing four-state scan-shift check-trunks check-floorplan-port_engine check-floorplan-ntg_top figures
 signoff: grade
 	@failed=""; \
 	$(MAKE) --no-print-directory route-port_engine || failed="$$failed route-port_engine"; \

@@ -39,6 +39,37 @@ flat-timing:
 	  grep -q "^FLAT PASS" $(CHECKS_BUILD)/checks/flat/$${mode}_$$corner.log || failed=1; \
 	done; exit $$failed
 
-# The check must fail on the same design with a clock of a third of the period.
+# The check must fail on the same design with a clock of a third of the
+# period, and with aclk held low, which leaves a skew without arrivals.
 flat-timing-test:
 	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh tests/cases/flat_timing/run.sh
+
+# BOUNDARY TIMING
+# The top timed on the partition's views against flat timing, pin by pin at
+# every partition pin, in the modes and corners of flat timing. The views
+# may read no more than these margins above flat timing, which is what a
+# Liberty view cannot carry of the partition's wires at its pins and of the
+# slew there. They are the worst differences in run signoff-6 with its
+# views written again (+0.388 ns setup on u_port0/route_stream[4], +0.035 ns
+# hold on u_port1/cfg_rdata[24], func at slow), rounded up. The top must
+# keep them as slack at partition pins beyond its own sign-off.
+BOUNDARY_SETUP_MARGIN = 0.400
+BOUNDARY_HOLD_MARGIN = 0.040
+.PHONY: boundary-timing boundary-timing-test
+boundary-timing:
+	@mkdir -p $(CHECKS_BUILD)/checks/boundary
+	@cd $(CHECKS_ROOT) && failed=0; for case in $(FLAT_CASES); do \
+	  mode=$${case%/*}; corner=$${case#*/}; log=$(CHECKS_BUILD)/checks/boundary/$${mode}_$$corner.log; \
+	  TOP_RUN=$(CHECKS_BUILD)/signoff/ntg_top PARTITION_RUN=$(CHECKS_BUILD)/signoff/port_engine VIEWS=$(CHECKS_BUILD)/port_engine \
+	  MODE=$$mode CORNER=$$corner OUT=$(CHECKS_BUILD)/checks/boundary \
+	  SETUP_MARGIN=$(BOUNDARY_SETUP_MARGIN) HOLD_MARGIN=$(BOUNDARY_HOLD_MARGIN) \
+	    sta -no_init -no_splash -exit scripts/boundary_timing.tcl > $$log 2>&1; \
+	  grep -m 20 "^BOUNDARY PIN" $$log; \
+	  grep "^BOUNDARY [a-z]\|^BOUNDARY UNCONSTRAINED\|^BOUNDARY PASS\|^BOUNDARY FAIL" $$log || echo "BOUNDARY FAIL $$mode $$corner: no verdict"; \
+	  grep -q "^BOUNDARY PASS" $$log || failed=1; \
+	done; exit $$failed
+
+# The check must fail on a slow view whose irq output is 0.2 ns late.
+boundary-timing-test:
+	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) SETUP_MARGIN=$(BOUNDARY_SETUP_MARGIN) HOLD_MARGIN=$(BOUNDARY_HOLD_MARGIN) \
+	  sh tests/cases/boundary_timing/run.sh

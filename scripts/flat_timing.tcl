@@ -1,62 +1,6 @@
-# INPUTS
-# The final netlists and extracted parasitics that the sign-off runs of
-# both levels wrote.
-set top_run $::env(TOP_RUN)
-set partition_run $::env(PARTITION_RUN)
-set mode $::env(MODE)
-set corner $::env(CORNER)
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/ntg_top.$mode.sdc"}]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-
-foreach file [list $top_run/layout/final.v $partition_run/layout/final.v \
-        $top_run/parasitics/$corner.spef $partition_run/parasitics/$corner.spef $sdc] {
-    if {![file exists $file]} {
-        puts "FLAT FAIL $mode $corner: missing $file"
-        exit 1
-    }
-}
-
-# VIEWS
-switch -glob $corner {
-    slow_* {
-        set ::SIGNOFF_ROLE slow
-        read_liberty build/grade/sg13g2_stdcell_$corner.lib
-        foreach macro $srams {
-            read_liberty build/grade/${macro}_$corner.lib
-        }
-    }
-    fast_* {
-        set ::SIGNOFF_ROLE fast
-        read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-        foreach macro $srams {
-            read_liberty $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
-        }
-    }
-    default {
-        puts "FLAT FAIL $mode $corner: no views for this corner"
-        exit 1
-    }
-}
-
-# NETLISTS AND PARASITICS
-read_verilog $partition_run/layout/final.v
-read_verilog $top_run/layout/final.v
-link_design ntg_top
-set partitions [get_cells -filter "ref_name == port_engine" *]
-if {[llength $partitions] != 4} {
-    puts "FLAT FAIL $mode $corner: [llength $partitions] port_engine instances, not 4"
-    exit 1
-}
-read_spef $top_run/parasitics/$corner.spef
-foreach partition $partitions {
-    read_spef -path [get_full_name $partition] $partition_run/parasitics/$corner.spef
-}
-# Port budgets count from the registers' mean clock arrival, which the SDC
-# measures only when the tree is marked as built.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+set check FLAT
+set analysis flat
+source scripts/load_top.tcl
 
 # ANNOTATION
 # Drivers without parasitics are counted and shown. Each level's sign-off
@@ -67,6 +11,143 @@ set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     puts "FLAT FAIL $mode $corner: the annotation report could not be read"
     exit 1
+}
+
+# CLOCK SKEW
+# Spreads of the clock arrivals, late and early, at the rising-edge register
+# clock pins of three groups: the top's own clk registers, the aclk
+# registers that exchange data with clk registers together with those clk
+# registers, and for each partition its registers that face a top register
+# together with the top registers that they face. SRAMs and latches are left
+# out. A group that is empty or has no arrival fails the check.
+proc register_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
+        dict set pins [get_full_name $pin] $pin
+    }
+    return $pins
+}
+set clk_registers [register_pins clk]
+set aclk_registers [register_pins aclk]
+proc inside {name} {
+    global partitions
+    foreach partition $partitions {
+        if {[string match [get_full_name $partition]/* $name]} {
+            return [get_full_name $partition]
+        }
+    }
+    return ""
+}
+proc clock_pin {pin} {
+    return [get_full_name [get_cells -of_objects $pin]]/CLK
+}
+proc skew {name pins} {
+    global check mode corner
+    set late {}
+    set early {}
+    foreach pin $pins {
+        foreach side {max min} {
+            set value [get_property $pin arrival_${side}_rise]
+            if {[string is double -strict $value] && abs($value) < 1e6} {
+                lappend [expr {$side eq "max" ? "late" : "early"}] $value
+            }
+        }
+    }
+    if {[llength $late] == 0 || [llength $late] != [llength $pins] || [llength $early] != [llength $pins]} {
+        puts "$check FAIL $mode $corner: skew $name has [llength $pins] registers, [llength $late] with an arrival"
+        exit 1
+    }
+    set late [lsort -real $late]
+    set early [lsort -real $early]
+    puts [format "$check SKEW %s %s %s late %.3f/%.3f/%.3f early %.3f/%.3f/%.3f ns, %d registers" \
+        $mode $corner $name [lindex $late 0] [lindex $late end] [expr {[lindex $late end] - [lindex $late 0]}] \
+        [lindex $early 0] [lindex $early end] [expr {[lindex $early end] - [lindex $early 0]}] [llength $pins]]
+}
+
+set top {}
+dict for {name pin} $clk_registers {
+    if {[inside $name] eq ""} {
+        dict set top $name $pin
+    }
+}
+skew top_clk [dict values $top]
+
+set exchange {}
+dict for {name pin} $aclk_registers {
+    set cell [get_cells -of_objects $pin]
+    set partners {}
+    foreach end [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+        lappend partners [clock_pin $end]
+    }
+    foreach start [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -flat] {
+        lappend partners [get_full_name $start]
+    }
+    foreach partner $partners {
+        if {[dict exists $clk_registers $partner]} {
+            dict set exchange $name $pin
+            dict set exchange $partner [dict get $clk_registers $partner]
+        }
+    }
+}
+skew aclk_clk [dict values $exchange]
+
+# A partition pin is hierarchical, so its cones are traced from the leaf
+# pins on its net, inside and outside the partition.
+foreach partition $partitions {
+    set prefix [get_full_name $partition]
+    set facing {}
+    foreach pin [get_pins $prefix/*] {
+        set direction [get_property $pin direction]
+        if {$direction ni {input output}} continue
+        set inner {}
+        set outer {}
+        set iterator [$pin connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set other [$iterator next]
+            if {![$other is_leaf]} continue
+            if {[inside [get_full_name $other]] eq $prefix} {
+                lappend inner $other
+            } else {
+                lappend outer $other
+            }
+        }
+        $iterator finish
+        if {![llength $inner] || ![llength $outer]} continue
+        if {$direction eq "input"} {
+            set starts [get_fanin -to $outer -startpoints_only -flat]
+            set ends [get_fanout -from $inner -endpoints_only -flat]
+        } else {
+            set starts [get_fanin -to $inner -startpoints_only -flat]
+            set ends [get_fanout -from $outer -endpoints_only -flat]
+        }
+        set near {}
+        set far {}
+        foreach start $starts {
+            set name [get_full_name $start]
+            if {[dict exists $clk_registers $name]} {
+                lappend [expr {[inside $name] eq $prefix ? "near" : "far"}] $name
+            }
+        }
+        foreach end $ends {
+            set name [clock_pin $end]
+            if {[dict exists $clk_registers $name]} {
+                lappend [expr {[inside $name] eq $prefix ? "near" : "far"}] $name
+            }
+        }
+        set tops {}
+        foreach name $far {
+            if {[dict exists $top $name]} {
+                lappend tops $name
+            }
+        }
+        if {[llength $near] && [llength $tops]} {
+            foreach name [concat $near $tops] {
+                dict set facing $name [dict get $clk_registers $name]
+            }
+        }
+    }
+    skew $prefix [dict values $facing]
 }
 
 # SLACK

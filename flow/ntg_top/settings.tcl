@@ -47,5 +47,10 @@ set scan_chains 8
 # wire capacitance of the Metal4 estimate (run signoff-6: 0.234 pF against
 # 0.146 pF on clknet_1_1_1_clk_regs). The register tree, which has more and
 # longer buffered levels than the gate tree, then came out up to 0.4 ns
-# later. The tree is built and balanced with that capacitance.
+# later. The long clock nets are 0.40 um trunk wires with half the
+# resistance of a minimum Metal4 wire. In the Metal4 estimate the 2.5 mm
+# root net of the aclk tree took 0.64 ns, where it took 0.40 ns routed, and
+# the aclk registers came out 0.36 ns ahead of the clk registers (run
+# trial-16). The tree is built and balanced with both values.
 set clock_wire_capacitance 2.5e-04   ;# pF/um, 1.5 times Metal4's
+set clock_wire_resistance 3.16e-04   ;# kohm/um, half of Metal4's

@@ -1,7 +1,7 @@
 source flow/scripts/corners.tcl
 load_stage placed
 if {[info exists clock_wire_capacitance]} {
-    set_wire_rc -clock -resistance 6.31424E-04 -capacitance $clock_wire_capacitance
+    set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 } else {
     set_wire_rc -clock -layer Metal4
 }
@@ -256,10 +256,14 @@ proc insert_pads {point count} {
     }
     set location [$inst getLocation]
     set location [list [ord::dbu_to_microns [lindex $location 0]] [expr {[ord::dbu_to_microns [lindex $location 1]] + 4.0}]]
+    # The net takes a name of its own: insert_buffer numbers cells and nets
+    # from separate counters, so a pad net named like the pads could take
+    # another pad's name (run trial-16), and the parasitics reader then
+    # took the net's nodes for that cell's pins.
     for {set i 0} {$i < $count} {incr i} {
         set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
         insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
-            -buffer_name clkpad -net_name clkpad
+            -buffer_name clkpad -net_name clkpad_net
     }
 }
 
