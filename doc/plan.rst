@@ -454,7 +454,9 @@ Left for the partition, rounded down                    1.60
 
 The partition's insertion delay is therefore held to 1.6 ns at the slow corner,
 as the mean clock arrival of its registers that sign-off reports and as the
-mean of its facing registers that its final stage writes. The 0.16 ns between
+mean of its facing registers that its final stage writes. Sign-off reads
+1.42 ns (run signoff-6), and the facing registers' mean is 1.52 ns (run
+trial-16). The 0.16 ns between
 1.6 and 1.76 ns is kept for H, which grows when the branch gets repeaters. An
 earlier figure of 1.2 ns was set before the top's tree existed, and no
 boundary path needed it.
@@ -479,7 +481,16 @@ slow early paths to 1.08 x 0.95 = 1.026 of the kit's delay and hide hold
 violations. Hold is also checked at the fast corner with the kit's unaged
 views and 5% OCV. The kit's fast SRAM views are characterized at 1.32 V and
 -55 °C, and we use them at the 1.32 V, -40 °C corner as the nearest it has.
-The partition's slow timing view is written from the same SDC.
+The partition's timing views are written from the same SDC, one corner at a
+time. A timing model holds no derates, and the top derates each of its arcs
+as one cell, so every check and clock-to-output arc is measured with the
+derates, in both modes, and written divided by the factor that the top applies
+to it. Its pins are driven as the top drives them. Against flat timing of
+run signoff-6, the views so written read at most 0.388 ns better for setup and
+0.035 ns better for hold at any partition pin, which a Liberty view cannot
+carry of the partition's wires and pin slews. The top therefore keeps 0.40 ns
+of setup and 0.04 ns of hold slack at partition pins beyond its own sign-off,
+and a check compares the two analyses pin by pin.
 
 Clocking
 --------

@@ -426,7 +426,21 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (deck on the main rules and routing pass)
 
+   * - trial-16
+     - bbe4668
+     - ntg_top
+     - new scan order and tree, from synthesis to routing; stopped in repair
+     - 18,370 synthesized
+     - not recorded
+     - not recorded
+     - +0.456 (routed)
+     - 0
+     - -0.261 (routed, before repair)
+     - 0
+     - 0 (router)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
-:doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`.
+:doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
+:doc:`trial-16`.

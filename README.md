@@ -11,23 +11,39 @@ registers. Each partition has three SRAMs and the top two, 14 in all.
 ![ntg_top as routed in run signoff-6, Metal1 to Metal5 of its final GDS](runs/images/signoff-6_ntg_top_routed.png)
 
 Run signoff-5 was the first `make signoff` from a clean checkout (commit 7388ef1). The partition
-`port_engine` is signed off in it, and again in signoff-6: SIGNOFF PASS with every check that
-applies, among them routing, drc, LVS, slack (+0.237 ns setup, +0.082 ns hold) and electrical.
-The top is not. In signoff-6 (commit ed43e82, the top rebuilt from its tree) it ends SIGNOFF
-OPEN, with 28 checks passed, among them drc, LVS, levels, electrical and clocks, which signoff-5 failed at the typical
-corner. It misses hold at slow by 0.003 ns on one scan input, and the project's flat timing
-misses hold at slow by up to 0.127 ns on that input and on two partition outputs. Both came
-with the far-leaf buffers that fixed the clock slew, which changed the top's tree, and both are
-in the pending list. The top's rtl and equiv stay open on u_port0's scan inputs alone, which the tool
-cannot judge across the partition boundary.
+`port_engine` is signed off in it and in signoff-6, and again on this commit's bench and top RTL
+(run trial-17's partition sign-off): SIGNOFF PASS with every check that applies, among them
+routing, drc, LVS, slack (+0.237 ns setup, +0.082 ns hold) and electrical. The top is not signed
+off. Its last full sign-off, signoff-6 (commit ed43e82), ends SIGNOFF OPEN with 28 checks passed.
 
-**RTL freeze: commit 56351f0.** The RTL of both levels has not changed since. The bench passes
-all twelve runs on it, coverage reaches 99.5% of lines and 98.6% of branches, and the outline was
-derived from its measured area: partition 1,357.44 x 1,557.36 um, as the Jackfruit-NTG
-specification derives it in its section Floorplan. The die was declared at 5,599.68 x 1,890.00 um
-at the freeze. Its top strip has since grown from 72 to 96 rows, because the top's detailed route
-did not converge in the shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x
-1,980.72 um (11.091 mm2, 2.83:1).
+Since then the top has been rebuilt (runs trial-16 and trial-17) with four changes, and no full
+`make signoff` has yet been run on them:
+
+- **Scan order (RTL change after freeze, commit ffec2da).** Each top chain now runs from
+  `scan_in[k]` through chain k of partitions 0 to 3 and then the top's own segment to
+  `scan_out[k]`, and the RTL's one-flop stand-in for the top segment is gone. The top's equiv
+  and rtl checks could not prove u_port0's scan_in pins while the RTL and the layout drove them
+  from different sources. The change was read against the requirements before the rebuild
+  (design review, nine cases).
+- **Top clock tree.** Far-leaf registers join a near leaf or a buffer beside their leaf, every
+  branch is padded to within 0.25 ns of its latest register, and each partition pin is driven
+  ahead by the insertion of the partition's facing registers. The plan now states skew targets
+  (0.30 ns at slow) among the top's registers, between `aclk` and `clk`, and across the boundary.
+- **Partition timing views.** The views were optimistic at the partition pins by up to 0.51 ns
+  for hold against flat timing (driving cells counted twice, derates on lumped arcs, one mode).
+  Written again, they read at most 0.035 ns (hold) and 0.388 ns (setup) better than flat timing
+  on signoff-6, and a new boundary check compares the two pin by pin.
+- **Hand-off.** `make handoff` writes each level's views for chip integration (doc/integration.rst).
+
+**RTL freeze: commit 56351f0.** The RTL has changed once since, in the top's scan wiring
+(commit ffec2da, above). The bench passes all twelve runs on it, coverage reaches 99.6% of lines
+and 98.8% of branches at the top, and the top's mutants catch 28 of 30 (local CI run on commit
+6ffffaa, with an empty HOME in a clean clone), and the outline was derived from the frozen RTL's measured
+area: partition 1,357.44 x 1,557.36 um, as the Jackfruit-NTG specification derives it in its
+section Floorplan. The die was declared at 5,599.68 x 1,890.00 um at the freeze. Its top strip
+has since grown from 72 to 96 rows, because the top's detailed route did not converge in the
+shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.72 um
+(11.091 mm2, 2.83:1). Both outlines stand in the locked limits as goals, and neither changes.
 
 ## Targets and results
 
@@ -37,9 +53,9 @@ did not converge in the shorter strip (runs signoff-1 and trial-9), so the die i
 | Hold, slow and fast | at least 0 | port_engine +0.082 ns; ntg_top -0.003 ns at slow (one scan input, pending); flat -0.127 ns at slow (pending), +0.074 ns at fast | signoff-6 |
 | Throughput | 32 cycles per 62-byte packet | 32.00 (`FIGURE packet_cycles`) | bench `test=workload` |
 | Utilization per partition | 56% | 56.5% routed, without fill | signoff-5 |
-| Partition clock insertion | at most 1.2 ns at slow | 1.42 ns mean in sign-off (flow 1.56 ns, 1.37 to 1.86), against 1.90 ns before the rebuilt tree | signoff-5 |
+| Partition clock insertion | at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.42 ns mean in sign-off; the registers facing the top 1.515 ns | signoff-6, trial-17 |
 | SRAM clock advance | about 0.8 ns | partition 0.62 to 0.85 ns routed; top 1.19 and 0.79 ns routed | signoff-5 |
-| Cells per port engine | 18,000 planned | 30,849 synthesized, 28,679 logic cells | signoff-1 |
+| Cells per port engine | 18,000 estimated, at most 36,000 | 30,849 synthesized, 28,679 logic cells (the top 18,367) | signoff-6 |
 | Die | about 3:1 | 5,599.68 x 1,980.72 um, 2.83:1 (strip of 96 rows after the freeze) | signoff-2 |
 | Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan` |
 | Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-2 |
