@@ -22,7 +22,7 @@ KIT_VIEWS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(foreach macro,256x64 1024x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib))
 LEVELS = port_engine ntg_top
-STAGES = floorplan macros pins scan grid placed abstract cts groute routed repaired eco eco_round final
+STAGES = floorplan macros pins scan grid placed abstract cts groute trunks routed repaired eco eco_round final
 
 .PHONY: grade FORCE check-floorplan check-floorplan-test check-trunks check-trunks-test $(foreach level,$(LEVELS),route-$(level) synth-$(level) place-$(level) image-$(level) layout-image-$(level) check-floorplan-$(level) $(addsuffix -$(level),$(STAGES)))
 FORCE:
@@ -106,7 +106,8 @@ $(eval $(call stage,ntg_top,grid,$(FLOW_DIR)/ntg_top/grid.tcl,$(BUILD)/ntg_top/s
 $(eval $(call stage,ntg_top,placed,$(FLOW_DIR)/scripts/place.tcl,$(BUILD)/ntg_top/grid.odb,$(FLOW_DIR)/ntg_top/stitch.tcl $(FLOW_DIR)/scripts/paths.tcl))
 
 # CLOCK TREE AND ROUTING
-# After detailed routing the wires are extracted, and a repair on the
+# The clock trunks are routed alone on Metal4 and Metal5 first, and every
+# later route holds their wires. After detailed routing the wires are extracted, and a repair on the
 # extracted wires is routed again. Its result is extracted once more for an
 # ECO of the slew and capacitance misses left, and that ECO's result for a
 # second round, before the final views.
@@ -121,13 +122,14 @@ endef
 define back_end
 $(eval $(call stage,$(1),cts,$(FLOW_DIR)/scripts/cts.tcl,$(BUILD)/$(1)/placed.odb,$(FLOW_DIR)/scripts/corners.tcl $(if $(filter ntg_top,$(1)),$(FLOW_DIR)/ntg_top/clock.tcl)))
 $(eval $(call stage,$(1),groute,$(FLOW_DIR)/scripts/groute.tcl,$(BUILD)/$(1)/cts.odb,$(FLOW_DIR)/scripts/corners.tcl $(if $(filter ntg_top,$(1)),$(FLOW_DIR)/ntg_top/antennas.tcl)))
-$(eval $(call stage,$(1),routed,$(FLOW_DIR)/scripts/route.tcl,$(BUILD)/$(1)/groute.odb,$(FLOW_DIR)/scripts/corners.tcl))
+$(eval $(call stage,$(1),trunks,$(FLOW_DIR)/scripts/trunk_route.tcl,$(BUILD)/$(1)/groute.odb,$(FLOW_DIR)/scripts/trunks.tcl))
+$(eval $(call stage,$(1),routed,$(FLOW_DIR)/scripts/route.tcl,$(BUILD)/$(1)/trunks.odb,$(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/trunks.tcl))
 $(eval $(call extraction,$(1),routed))
-$(eval $(call stage,$(1),repaired,$(FLOW_DIR)/scripts/repair.tcl,$(BUILD)/$(1)/routed.spef,$(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/reroute.tcl))
+$(eval $(call stage,$(1),repaired,$(FLOW_DIR)/scripts/repair.tcl,$(BUILD)/$(1)/routed.spef,$(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/reroute.tcl $(FLOW_DIR)/scripts/trunks.tcl))
 $(eval $(call extraction,$(1),repaired))
-$(eval $(call stage,$(1),eco,$(FLOW_DIR)/scripts/eco.tcl,$(BUILD)/$(1)/repaired.spef,$(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/reroute.tcl))
+$(eval $(call stage,$(1),eco,$(FLOW_DIR)/scripts/eco.tcl,$(BUILD)/$(1)/repaired.spef,$(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/reroute.tcl $(FLOW_DIR)/scripts/trunks.tcl))
 $(eval $(call extraction,$(1),eco))
-$(eval $(call stage,$(1),eco_round,$(FLOW_DIR)/scripts/eco_round.tcl,$(BUILD)/$(1)/eco.spef,$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/reroute.tcl))
+$(eval $(call stage,$(1),eco_round,$(FLOW_DIR)/scripts/eco_round.tcl,$(BUILD)/$(1)/eco.spef,$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/reroute.tcl $(FLOW_DIR)/scripts/trunks.tcl))
 $(eval $(call stage,$(1),final,$(FLOW_DIR)/scripts/finish.tcl,$(BUILD)/$(1)/eco_round.odb,$(FLOW_DIR)/scripts/corners.tcl))
 
 # The GDS is streamed by KLayout from the final DEF with the kit's cell and

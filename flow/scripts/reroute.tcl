@@ -1,3 +1,5 @@
+source flow/scripts/trunks.tcl
+
 # CLOCK NETS
 # Every net from a clock pin through buffers, inverters and clock gates.
 # Repairs on a routed database keep out of them. Run signoff-1 resized and
@@ -167,8 +169,9 @@ proc route_again {block drc_report} {
         }
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
-        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+        route_with_trunks $block $drc_report
     }
+    release_trunks
     check_antennas
     set point_nets [point_segment_nets $block $build/$level/points.def]
     puts "RESULT $level route_again point_segment_nets [llength $point_nets]"
@@ -176,18 +179,12 @@ proc route_again {block drc_report} {
 
 # Ends an incremental global route begun before a repair: the given nets
 # lose their wires, the fill goes back, and the detailed router and
-# route_again finish them. The incremental detailed route takes an
-# unchanged trunk net for a wire of default width, and in run signoff-3 put
-# 120 signals on the next track, 0.18 um from its 0.40 um edge, without a
-# violation of its own. Every net with a non-default rule is therefore
-# routed again with the others.
+# route_again finish them. The trunk nets keep their wires unless the
+# repair changed them, since route_with_trunks holds them at their drawn
+# width. Given to the router as wires, an unchanged trunk net read as
+# default width, and run signoff-3 put 120 signals on the next track, 0.18 um
+# from its 0.40 um edge, without a violation of its own.
 proc reroute_nets {block nets drc_report} {
-    global min_routing_layer max_routing_layer
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" && $net ni $nets} {
-            lappend nets $net
-        }
-    }
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -197,8 +194,7 @@ proc reroute_nets {block nets drc_report} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    route_with_trunks $block $drc_report
     route_again $block $drc_report
 }
 

@@ -1,5 +1,6 @@
 source flow/scripts/corners.tcl
-load_stage groute
+source flow/scripts/trunks.tcl
+load_stage trunks
 set block [ord::get_db_block]
 
 # FILL
@@ -10,8 +11,7 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route -output_drc $build/$level/route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [route_with_trunks $block $build/$level/route_drc.rpt]
 
 # ANTENNAS
 # Each repair needs another detailed route, so it is done only where the
@@ -24,16 +24,9 @@ if {[regexp {Found (\d+) net violations} $antenna_log -> antenna_nets] && $anten
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $build/$level/route_drc.rpt -droute_end_iter 64 -verbose 1
-    check_antennas
+    set violations [route_with_trunks $block $build/$level/route_drc.rpt]
 }
-
-# The router's violations are counted from its last report.
-set violations 0
-if {[file exists $build/$level/route_drc.rpt]} {
-    set channel [open $build/$level/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
+release_trunks
+check_antennas
 puts "RESULT $level route drc_violations $violations"
 save_stage routed
