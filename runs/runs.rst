@@ -439,8 +439,34 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (router)
 
+   * - trial-17
+     - 6ffffaa
+     - port_engine
+     - signoff-6's databases with the final stage again; sign-off on the new bench and RTL: SIGNOFF PASS
+     - 30,849 synthesized
+     - 786,914
+     - 56.5%
+     - +0.237
+     - 0
+     - +0.082
+     - 0
+     - 0 (deck and routing pass)
+
+   * - trial-17
+     - 6ffffaa
+     - ntg_top
+     - from its floorplan on the views written again, to routing; stopped before repair
+     - 18,370 synthesized
+     - not recorded
+     - not recorded
+     - +0.972 (routed)
+     - 0
+     - -0.050 (routed, before repair)
+     - 0
+     - 0 (router)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
-:doc:`trial-16`.
+:doc:`trial-16`, :doc:`trial-17`.

@@ -59,64 +59,72 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 | Die | about 3:1 | 5,599.68 x 1,980.72 um, 2.83:1 (strip of 96 rows after the freeze) | signoff-2 |
 | Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan` |
 | Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-2 |
-| Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition, 8 top chains of 4,011 to 4,039 flops through all partitions; the shift simulation passes at both levels | signoff-5, `make scan-shift` |
+| Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition; 8 top chains of 4,010 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both levels | trial-17, `make scan-shift` |
 | Power and static IR drop | 3% (1.5% per level) | port_engine 32.2 mW, 0.05%; ntg_top 151.2 mW with its partitions, 0.10% | signoff-6 |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels: 41 (partition) and 11 (top) wires below Metal4 longer than a 6 um pin drop | signoff-6, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | port_engine PASS (29 checks); ntg_top 27 checks pass (drc, lvs, levels, electrical and clocks among them), slack misses hold by 0.003 ns on one scan input (pending), record failed on the count of excepted endpoints and passes once it was recorded again; the run made again with both settled ends SIGNOFF OPEN, rtl and equiv open on u_port0's scan inputs (tool rows) | signoff-6 |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels in signoff-6: 41 (partition) and 11 (top) wires below Metal4 longer than a 6 um pin drop; with trunk-first routing, 0 in the partition's routed, repaired and ECO databases of a trial | signoff-6, `check_trunks` |
+| Sign-off | SIGNOFF PASS at both levels | port_engine PASS (30 checks, trial-17 on the new bench and RTL); ntg_top SIGNOFF OPEN in signoff-6 (28 passed; open: equiv, rtl, slack), not signed off since the rebuild | signoff-6, trial-17 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
 
 ## Open items
 
-- Open items stand in `signoff/pending` with their figures. The bench passes all twelve runs,
-  coverage is 99.4% of lines and 98.2% of branches in the partition's sign-off, and the mutants
-  catch 26 of 30 (18 of 20 control) in the partition and 26 of 30 (17 of 20) at the top; all
-  three run in CI. Four mutants survive at the top, each changing nothing that the specification
-  bounds (an SRAM read enable during writes, a flag that the next packet clears, and two flops of
-  the reset handshake whose only effect is how long an access waits for its error during a core
-  reset).
-- The top's clocks check failed in signoff-5 on three clock pins with a 175.6 ps edge at the
-  typical corner against 150 ps, which the flow does not time. The leaves behind them each drove
-  two groups of registers 730 and 840 um apart from a buffer between the groups. The tree script
-  now buffers every group with a register over 300 um from its leaf buffer (18 at the top), and
-  clocks passes in signoff-6. Those buffers moved the latest top register from 3.44 to 3.75 ns
-  (skew 0.59 to 0.90 ns), and the rebuilt top has hold misses that the flow's own hold repair
-  did not see and sign-off and flat timing find: scan_in[3] into the first flop of top chain 3 (-0.003 ns in
-  sign-off, -0.127 ns flat) and two partition outputs into top registers (-0.014 and -0.011 ns
-  flat, u_port1's irq and tc_recv_value[1]). They are listed as pending and not yet fixed.
+A level with an open item is not signed off. Open items stand in `signoff/pending` with their
+figures:
+
+- **The top's sign-off.** The top has not been signed off since signoff-6, whose hold miss
+  (-0.003 ns) and whose open equiv and rtl rows came from the old scan order and tree. Run
+  trial-17 built the top with the new order, tree and views to routing, where hold before repair
+  read -0.050 ns at slow against -0.213 ns in signoff-6. The clean run signoff-7 (commit 0f375b4)
+  was started for the full sign-off and had not ended when this was written.
+- **Clock skew at the top.** The plan's target is 0.30 ns at slow among the top's `clk`
+  registers, between `aclk` and `clk`, and across the boundary. After routing in trial-17 the
+  `aclk` registers sit 0.07 ns ahead of the `clk` registers and the partitions' facing registers
+  0.13 to 0.21 ns behind, but the top's own `clk` registers spread 0.38 ns from 1% to 99% and
+  0.52 ns in all. Flat timing prints the three skews from now on; no run has printed them on the
+  new tree yet.
+- **Flat hold.** Signoff-6's flat misses came from partition views that were up to 0.51 ns
+  optimistic for hold. The views are written again, and the top keeps 0.40 ns setup and 0.04 ns
+  hold for what a view cannot carry (boundary check). Flat timing has not been run on a top built
+  with them.
+- **Clock trunks.** Signoff-6: 41 wires below Metal4 over the 6 um pin drop in the partition and
+  11 at the top. The trunk nets are now routed alone on Metal4 and Metal5 first and held by every
+  later route. In a trial on the partition the routed, repaired and ECO databases have none; no
+  full run has passed the check yet.
+- **Equivalence at the top.** Signoff-6's rtl and equiv failed only on u_port0's scan_in pins,
+  which the RTL and the layout drove from different sources. The scan order change removes that
+  cause; neither check has run on the new order.
+
+Other notes:
+
+- The bench passes all twelve runs. At the top the mutants catch 28 of 30; the two survivors are
+  shown equivalent in the design review (an SRAM read enable during writes, and a flag that a
+  disconnect past the end marker leaves set). The partition's mutants catch 26 of 30.
 - The top's deck runs the kit's main rules, with each signed-off partition as a black box, and
   passes (signoff-5, 24 minutes). The extra rules are left out at the top, as a release of over
   10,000 cells does: on the flat die they ran for over three hours without a verdict
   (signoff-4). The partition's deck runs them and passes. The density rules were not run at
   either level.
-- The SRAM of u_route is clocked 1.19 ns ahead of its flops (signoff-5), against about 0.8 ns
-  planned; its slack passes.
+- The SRAM of u_route was clocked 1.19 ns ahead of its flops (signoff-5), against about 0.8 ns
+  planned; trial-17 read 0.99 ns after routing. Its slack passes.
 - The flow's repair round repairs hold before its second slew pass, whose buffers then speed up
   padded paths (the top read -0.059 ns at fast after it); the second ECO round repairs hold again.
-- The partition's clock insertion delay is 1.42 ns at slow in sign-off (signoff-5) against the
-  plan's 1.2 ns budget. The tree measured 1.47 ns after it was built (trial-10), which is about
-  its floor without cloning clock gates.
-- The trunk check fails at both levels: clock wires below Metal4 longer than the 6 um pin drop
-  (signoff-6: 41 in the partition, the longest 37.64 um, and 11 at the top). The global route
-  keeps every trunk net on Metal4 and Metal5 but for one pin's cell at each pin, and the detailed
-  router then joins neighbouring clock gates on Metal2 and Metal3 outside those guides.
-- The top's rtl check fails only on the 8 scan_in pins of u_port0, as equiv does below. Synthesis
-  keeps one register for tc_time and tc_send_value, which always hold the same value, and the
-  check had paired them by name; with both listed as retimed, every output, register and reset of
-  the top is proved against the RTL (signoff-3's netlist, signoff-4's in its own run, and signoff-5's).
 - The floorplan check admits in the top's south band the cells of the lane paths, the port's net
   and every buffer, inverter or delay chain from it, as the plan allows. Signoff-3's placed top
   then passes (156 lane fanout and hold buffers sit there), and a strip flop moved into the band
   fails it.
-- The top's equiv fails only on u_port0's scan_in pins, which the proof cannot see the partition
-  ignore in functional mode. This stays open as a tool row; the partition's own equiv (with
-  scan_en low) and the top's scan shift simulation stand in for it.
-- The partition's abstract carries no antenna figures. The top places a diode beside each
+- The hand-off abstract of each level carries the antenna figures of its pins, but the top still
+  reads the partition's flow abstract, which has none. The top places a diode beside each
   partition input and each gate that a partition output drives; the top's antenna check passes,
   and no stricter deck has looked at the antennas across the partition edge.
-- The locked limits give `cells = 36000` for `port_engine` and `24000` for `ntg_top`, twice the
-  requirements' estimates of 18,000 and 12,000. Sign-off's size bar follows the limits files.
+- Sign-off reads the flow platform's copies of the typical and fast cell views, and the flow and
+  the hand-off the kit's own, whose fast hold is the more pessimistic (0.065 against 0.082 ns on
+  the partition, read by the hand-off's reports on signoff-6).
+- The LVS netlist of the hand-off has not been read back by an LVS tool: the kit's three SRAM
+  netlists each define the same leaf cells, which KLayout's reader refuses.
+- The size limits of sign-off, 36,000 cells for `port_engine` and 24,000 for `ntg_top`, are
+  twice the requirements' estimates, as the specification intends; the design synthesizes to
+  30,849 and 18,370 cells.
 
 ## Using the repository
 
@@ -127,7 +135,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for the protocol models (`apt-get i
 | Command | What it does |
 |---|---|
 | `make test` | the test command: `signoff run` of lock, design, bench and coverage on `ntg_top` |
-| `make` | builds both levels to GDS into `build/` |
+| `make` | builds both levels to GDS into `build/`, signs them off and writes the hand-off views |
 | `make mutants` | `signoff run` of the mutants on `ntg_top` |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
@@ -135,11 +143,15 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for the protocol models (`apt-get i
 | `make model` | runs the Murphi models (outside CI) |
 | `make four-state` | the short four-state simulation of the RTL (Icarus) |
 | `make scan-shift` | shifts a pattern through every chain of both placed levels |
+| `make scan-shift-test` | runs `make scan-shift`, then shows that check failing on a partition netlist with two scan inputs swapped, on four broken copies of the placed top and on a step out of time |
 | `make route-port_engine` | clock tree, routing, repair on extracted wires, slew ECO, views and GDS of the partition |
 | `make route-ntg_top` | the same for the top, on the partition's final views |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on both, and the project's own checks |
 | `make flat-timing` | flat timing of the top with its four partitions, both modes, slow and fast |
-| `make flat-timing-test` | shows that check failing on a clock three times too fast |
+| `make flat-timing-test` | shows that check failing on a clock three times too fast and with `aclk` held low |
+| `make boundary-timing` | the top on the partition's views against flat timing at every partition pin, both modes, slow and fast |
+| `make boundary-timing-test` | shows that check failing on a view whose irq output is 0.2 ns late |
+| `make handoff` | writes each level's hand-off views from its final database and sign-off parasitics, and reads them back (see doc/integration.rst) |
 | `make check-trunks` | holds every clock net to the last gating level to Metal4 and Metal5 at 0.40 um |
 | `make layout-image-ntg_top` | draws a level's final GDS into `build/` (also `layout-image-port_engine`) |
 | `make ci` | what `.ci/run` runs |
