@@ -378,7 +378,7 @@ These stand in the pending list of the sign-off configuration, with their figure
    * - ``trunk_check``
      - Clock wires below Metal4 longer than the 6 um pin drop: 41 in the partition (the longest
        37.64 um) and 11 at the top (the longest 12.20 um). The trunks are now routed first on
-       Metal4 and Metal5 and held; a trial on the partition left none through its ECO stage.
+       Metal4 and Metal5 and held; the partition so built has none (run trial-18).
      - signoff-6
 
 Beyond the pending list, the following were not done or not checked:

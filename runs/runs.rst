@@ -465,8 +465,21 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (router)
 
+   * - trial-18
+     - 6c8f42b
+     - port_engine
+     - signoff-6's global route, trunk-first routing to the final database; check_trunks passes
+     - 30,849 synthesized
+     - not recorded
+     - 56.5%
+     - +0.282 (final)
+     - 0
+     - +0.088 (final)
+     - 0
+     - 0 (router)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
-:doc:`trial-16`, :doc:`trial-17`.
+:doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`.

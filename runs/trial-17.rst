@@ -68,7 +68,15 @@ Partition facing registers against top mean  not read      +0.05 ns      +0.13 t
 The ``aclk`` registers now sit within the 0.30 ns target of the ``clk``
 registers, and the partitions' facing registers within it of the top's mean.
 The top's own ``clk`` registers spread 0.38 ns from 1% to 99% and 0.52 ns in
-all, against the 0.30 ns target, so that target is not met yet.
+all, against the 0.30 ns target, so that target is not met yet. The earliest
+(``u_stats.sram_wdata``, 2.48 ns) and the latest (``u_xbar``, 2.91 ns, and the
+two core reset synchronizer flops, 3.00 ns) lie in the two halves of the
+register tree. Both halves leave ``clkbuf_0_clk_regs`` at 1.19 ns, and their
+``sg13g2_buf_8`` levels take about 0.23 ns each in the west half and 0.33 ns
+in the east half, where they drive their wires with 0.19 ns edges. The
+placement estimate, even with the calibrated wires, does not see that
+difference. Stronger buffers in the top's tree, or a trim of the branches on
+the extracted wires after routing, are the next steps; neither has been tried.
 
 The detailed route took 70 minutes, against 26 in signoff-6, while other jobs
 shared the machine; its fifth pass stayed at 89 violations for about 15
