@@ -16,8 +16,8 @@ Run signoff-5 was the first `make signoff` from a clean checkout (commit 7388ef1
 routing, drc, LVS, slack (+0.237 ns setup, +0.082 ns hold) and electrical. The top is not signed
 off. Its last full sign-off, signoff-6 (commit ed43e82), ends SIGNOFF OPEN with 28 checks passed.
 
-Since then the top has been rebuilt (runs trial-16 and trial-17) with four changes, and no full
-`make signoff` has yet been run on them:
+Since then the design has had the changes below, tried in runs trial-16 to trial-18. The clean
+run signoff-7 (commit 0f375b4) takes them all, and had not ended when this was written:
 
 - **Scan order (RTL change after freeze, commit ffec2da).** Each top chain now runs from
   `scan_in[k]` through chain k of partitions 0 to 3 and then the top's own segment to
@@ -33,6 +33,9 @@ Since then the top has been rebuilt (runs trial-16 and trial-17) with four chang
   for hold against flat timing (driving cells counted twice, derates on lumped arcs, one mode).
   Written again, they read at most 0.035 ns (hold) and 0.388 ns (setup) better than flat timing
   on signoff-6, and a new boundary check compares the two pin by pin.
+- **Clock trunks.** The trunk nets are routed alone on Metal4 and Metal5 in a stage of their own,
+  and every later route holds their wires. The partition so built passes the trunk check at
+  every stage (trial-18).
 - **Hand-off.** `make handoff` writes each level's views for chip integration (doc/integration.rst).
 
 **RTL freeze: commit 56351f0.** The RTL has changed once since, in the top's scan wiring
