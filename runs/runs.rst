@@ -478,8 +478,22 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (router)
 
+   * - trial-19
+     - 096345f
+     - ntg_top
+     - trial-17's placement, tree with sg13g2_buf_16 levels and trunks routed first, to routing; trunk check passes
+     - 18,370 synthesized
+     - not recorded
+     - not recorded
+     - +0.704 (routed)
+     - 0
+     - -0.113 (routed, before repair)
+     - 0
+     - 0 (router)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
-:doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`.
+:doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
+:doc:`trial-19`.

@@ -64,7 +64,7 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 | Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-2 |
 | Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition; 8 top chains of 4,010 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both levels | trial-17, `make scan-shift` |
 | Power and static IR drop | 3% (1.5% per level) | port_engine 32.2 mW, 0.05%; ntg_top 151.2 mW with its partitions, 0.10% | signoff-6 |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels in signoff-6: 41 (partition) and 11 (top) wires below Metal4 longer than a 6 um pin drop; with trunk-first routing, 0 in every database of the partition from routing to final | signoff-6, trial-18, `check_trunks` |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels in signoff-6: 41 (partition) and 11 (top) wires below Metal4 longer than a 6 um pin drop; with trunk-first routing, 0 in every database of the partition from routing to final, and 0 in a routed top | signoff-6, trial-18, trial-19, `check_trunks` |
 | Sign-off | SIGNOFF PASS at both levels | port_engine PASS (30 checks, trial-17 on the new bench and RTL); ntg_top SIGNOFF OPEN in signoff-6 (28 passed; open: equiv, rtl, slack), not signed off since the rebuild | signoff-6, trial-17 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
@@ -84,16 +84,16 @@ figures:
   registers, between `aclk` and `clk`, and across the boundary. After routing in trial-17 the
   `aclk` registers sit 0.07 ns ahead of the `clk` registers and the partitions' facing registers
   0.13 to 0.21 ns behind, but the top's own `clk` registers spread 0.38 ns from 1% to 99% and
-  0.52 ns in all. Flat timing prints the three skews from now on; no run has printed them on the
-  new tree yet.
+  0.52 ns in all. Stronger buffers in the tree's levels (trial-19) did not narrow the band.
+  Flat timing prints the three skews from now on; no run has printed them on the new tree yet.
 - **Flat hold.** Signoff-6's flat misses came from partition views that were up to 0.51 ns
   optimistic for hold. The views are written again, and the top keeps 0.40 ns setup and 0.04 ns
   hold for what a view cannot carry (boundary check). Flat timing has not been run on a top built
   with them.
 - **Clock trunks.** Signoff-6: 41 wires below Metal4 over the 6 um pin drop in the partition and
   11 at the top. The trunk nets are now routed alone on Metal4 and Metal5 first and held by every
-  later route. On the partition every database from routing to final has none (trial-18); the
-  top has not been built with it yet.
+  later route. On the partition every database from routing to final has none (trial-18), and
+  a top routed so has none (trial-19); no full run has passed the check yet.
 - **Equivalence at the top.** Signoff-6's rtl and equiv failed only on u_port0's scan_in pins,
   which the RTL and the layout drove from different sources. The scan order change removes that
   cause; neither check has run on the new order.
