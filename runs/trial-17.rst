@@ -84,3 +84,9 @@ minutes before it ended with none. The run was stopped after routing and
 extraction, so that the clean run signoff-7 could start with the trunk-first
 routing. Not run: repair, the ECO rounds, sign-off, flat timing and the
 boundary check on this top.
+
+.. figure:: images/trial-17_ntg_top_placed.png
+
+   The top as placed in trial-17, cells coloured by unit, with the placed
+   partition drawn in each partition outline (flow/scripts/image.tcl and
+   image.py).
