@@ -491,9 +491,22 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (router)
 
+   * - signoff-7
+     - 0f375b4
+     - port_engine
+     - make signoff from a clean checkout, trunks routed first: SIGNOFF PASS; check_trunks passes
+     - 30,849 synthesized
+     - not recorded
+     - not recorded
+     - +0.299
+     - 0
+     - +0.083
+     - 0
+     - 0 (deck and routing pass)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
 :doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
-:doc:`trial-19`.
+:doc:`trial-19`, :doc:`signoff-7`.

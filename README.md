@@ -10,10 +10,10 @@ registers. Each partition has three SRAMs and the top two, 14 in all.
 
 ![ntg_top as routed in run signoff-6, Metal1 to Metal5 of its final GDS](runs/images/signoff-6_ntg_top_routed.png)
 
-Run signoff-5 was the first `make signoff` from a clean checkout (commit 7388ef1). The partition
-`port_engine` is signed off in it and in signoff-6, and again on this commit's bench and top RTL
-(run trial-17's partition sign-off): SIGNOFF PASS with every check that applies, among them
-routing, drc, LVS, slack (+0.237 ns setup, +0.082 ns hold) and electrical. The top is not signed
+The partition `port_engine` is signed off in the clean run signoff-7 (commit 0f375b4, `make
+signoff` from a clean checkout): SIGNOFF PASS with every check that applies, among them routing,
+drc, LVS, slack (+0.299 ns setup, +0.083 ns hold) and electrical, and its clock trunks pass the
+trunk check (0 wires below Metal4 over the pin drop, against 41 in signoff-6). The top is not signed
 off. Its last full sign-off, signoff-6 (commit ed43e82), ends SIGNOFF OPEN with 28 checks passed.
 
 Since then the design has had the changes below, tried in runs trial-16 to trial-18. The clean
@@ -52,8 +52,8 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.237 ns in sign-off; ntg_top +0.676 ns in sign-off; flat +0.676 ns | signoff-6 |
-| Hold, slow and fast | at least 0 | port_engine +0.082 ns; ntg_top -0.003 ns at slow (one scan input, pending); flat -0.127 ns at slow (pending), +0.074 ns at fast | signoff-6 |
+| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.299 ns in sign-off (signoff-7); ntg_top +0.676 ns in sign-off and flat (signoff-6) | signoff-7, signoff-6 |
+| Hold, slow and fast | at least 0 | port_engine +0.083 ns (signoff-7); ntg_top -0.003 ns at slow (one scan input, pending); flat -0.127 ns at slow (pending), +0.074 ns at fast (signoff-6) | signoff-7, signoff-6 |
 | Throughput | 32 cycles per 62-byte packet | 32.00 (`FIGURE packet_cycles`) | bench `test=workload` |
 | Utilization per partition | 56% | 56.5% routed, without fill | signoff-5 |
 | Partition clock insertion | at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.42 ns mean in sign-off; the registers facing the top 1.515 ns | signoff-6, trial-17 |
@@ -64,8 +64,8 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 | Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-2 |
 | Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition; 8 top chains of 4,010 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both levels | trial-17, `make scan-shift` |
 | Power and static IR drop | 3% (1.5% per level) | port_engine 32.2 mW, 0.05%; ntg_top 151.2 mW with its partitions, 0.10% | signoff-6 |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels in signoff-6: 41 (partition) and 11 (top) wires below Metal4 longer than a 6 um pin drop; with trunk-first routing, 0 in every database of the partition from routing to final, and 0 in a routed top | signoff-6, trial-18, trial-19, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | port_engine PASS (30 checks, trial-17 on the new bench and RTL); ntg_top SIGNOFF OPEN in signoff-6 (28 passed; open: equiv, rtl, slack), not signed off since the rebuild | signoff-6, trial-17 |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels in signoff-6: 41 (partition) and 11 (top) wires below Metal4 longer than a 6 um pin drop; with trunk-first routing, 0 on the signed-off partition and 0 in a routed top | signoff-6, signoff-7, trial-19, `check_trunks` |
+| Sign-off | SIGNOFF PASS at both levels | port_engine PASS (30 checks); ntg_top SIGNOFF OPEN in signoff-6 (28 passed; open: equiv, rtl, slack), not signed off since the rebuild | signoff-7, signoff-6 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
@@ -92,8 +92,8 @@ figures:
   with them.
 - **Clock trunks.** Signoff-6: 41 wires below Metal4 over the 6 um pin drop in the partition and
   11 at the top. The trunk nets are now routed alone on Metal4 and Metal5 first and held by every
-  later route. On the partition every database from routing to final has none (trial-18), and
-  a top routed so has none (trial-19); no full run has passed the check yet.
+  later route. The partition signed off in signoff-7 has none, and a top routed so has none
+  (trial-19); the top has not been built to its final database with it yet.
 - **Equivalence at the top.** Signoff-6's rtl and equiv failed only on u_port0's scan_in pins,
   which the RTL and the layout drove from different sources. The scan order change removes that
   cause; neither check has run on the new order.
