@@ -48,7 +48,26 @@ so the final stage renamed none.
 Top
 ---
 
-At 00:00 the top had been placed and its trunks routed (33 trunk nets, no
-violation), and its detailed route was running. Its sign-off, flat timing,
-the boundary check and the project's other checks had not run when this was
-written.
+At 00:05 the top had been routed and extracted, and its repair stage was
+running. Its trunks, routed first, pass the trunk check on the routed database:
+
+::
+
+    RESULT ntg_top far_leaf_groups 2 moved, 13 buffered
+    RESULT ntg_top cts padded clk registers 1.945 to 2.180 ns
+    RESULT ntg_top aclk registers 2.781 ns (clk registers 2.832 ns)
+    RESULT ntg_top trunk_route nets 33 drc_violations 0
+    RESULT ntg_top held_trunk_nets 33 rerouted_trunk_nets 0
+    RESULT ntg_top route drc_violations 0
+    RESULT ntg_top routed slow setup_wns 0.242 ns   hold_wns -0.293 ns (TNS -0.32)
+    RESULT ntg_top routed fast setup_wns 3.276 ns   hold_wns -0.145 ns (TNS -0.15)
+    RESULT ntg_top routed insertion_slow_ns mean 2.799 min 2.613 max 3.244 skew 0.631
+    PASS trunk_layers             0 um below Metal4 in drops to pins, none longer than 6.0 um
+
+Read on the routed top at slow, latest arrivals: the ``clk`` registers lie
+between 2.665 and 2.953 ns from 5% to 95% (0.29 ns) and 2.639 to 3.061 ns from
+1% to 99%, the ``aclk`` registers' mean is 0.04 ns after the ``clk`` mean, and
+the partitions' facing registers (pins at 1.272 to 1.416 ns, plus 1.492 ns)
+come 0.03 ns before to 0.11 ns after the top's mean of 2.798 ns. Repair,
+sign-off, flat timing, the boundary check and the project's other checks had
+not run when this was written.
