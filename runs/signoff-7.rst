@@ -67,7 +67,7 @@ running. Its trunks, routed first, pass the trunk check on the routed database:
 Read on the routed top at slow, latest arrivals: the ``clk`` registers lie
 between 2.665 and 2.953 ns from 5% to 95% (0.29 ns) and 2.639 to 3.061 ns from
 1% to 99%, the ``aclk`` registers' mean is 0.04 ns after the ``clk`` mean, and
-the partitions' facing registers (pins at 1.272 to 1.416 ns, plus 1.492 ns)
-come 0.03 ns before to 0.11 ns after the top's mean of 2.798 ns. Repair,
+the partitions' facing registers (pins at 1.272 to 1.416 ns, plus 1.503 ns)
+come 0.02 ns before to 0.12 ns after the top's mean of 2.798 ns. Repair,
 sign-off, flat timing, the boundary check and the project's other checks had
 not run when this was written.
