@@ -258,8 +258,8 @@ committed.
        partitions as cells
      - ``LEVEL.v``, ``LEVEL.pg.v``
    * - LVS netlist
-     - SPICE netlist that includes the kit's cell and SRAM netlists and, at the top, the
-       partition's
+     - SPICE netlist with supply pins. The partition's includes the kit's cell and SRAM
+       netlists, and the top's includes the partition's
      - ``LEVEL.cdl``
    * - SPEF
      - Sign-off parasitics of each corner
@@ -277,6 +277,11 @@ committed.
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the modes
 ``func`` and ``shift``. The target reads every LEF and Liberty file back once in OpenROAD and
 fails unless each loads and its pins match the abstract's (``build/handoff/read_back.log``).
+It also loads each LVS netlist in KLayout with every file that it includes
+(``build/handoff/log/LEVEL_netlist.log``). That read-back fails when a file is missing, when a
+subcircuit is instantiated but never defined, when an instance's pin count differs from its
+subcircuit's, when a repeated subcircuit differs from its first definition, or when the level's
+pins differ from the ports of ``LEVEL.lef`` and ``LEVEL.pg.v``.
 
 Long-life grade
 ~~~~~~~~~~~~~~~
@@ -315,13 +320,42 @@ Notes on the views
 * The partition's grid rails and strap vias reach 0.24 um past its west and east edges and
   0.63 um past its south and north edges in its GDS. The top keeps its rows one row clear of
   the partitions, and its own GDS lies within its outline.
-* The LVS netlist names the kit's files by their installed path and the partition's by a path
-  relative to the top's file. The kit's three SRAM netlists each define the same 42 leaf cells
-  (``RSC_IHPSG13_*``), so a reader that refuses a second definition must be told to accept
-  identical ones.
 * Sign-off reads the flow platform's copies of the typical and fast cell Liberty (revision
   0.1.3), while the flow and the hand-off read the kit's (revision 0.1.4). The hand-off reports
   at those corners therefore differ from sign-off's, as in the table below.
+
+LVS netlist
+~~~~~~~~~~~
+
+Each ``LEVEL.cdl`` holds the level's own subcircuit as OpenROAD writes it and brings in the rest
+by ``.INCLUDE``. The partition's includes the kit's cell netlist and its three SRAM netlists by
+their installed paths. The top's includes the partition's by a path relative to its own file,
+which brings in the kit's files, so no file is read twice.
+
+The kit's three SRAM netlists each define the same 42 leaf cells (``RSC_IHPSG13_*``), so both
+levels define each of them three times. The read-back compares every repeat with the first
+definition and finds them identical in pins and cards, so a reader may keep any one of them.
+KLayout's SPICE reader, which the kit's LVS deck uses, stops at the second definition
+(``Redefinition of circuit RSC_IHPSG13_CBUFX4``). For KLayout, ``flow/handoff/read_netlist.py
+--deck LEVEL.cdl``, run by a Python that has KLayout's module, prints the deck with each
+subcircuit once, at its first definition. The read-back gives that output to the reader through
+a pipe, so no kit file is copied.
+
+The SRAM netlists also give an instance's subcircuit after a ``/``, as CDL does, and leave their
+``lvsres`` resistors without a value. KLayout's reader must drop the ``/`` and give those
+resistors a value, as the reader of the kit's LVS deck does. Otherwise it counts the ``/`` as a
+net and stops at the first resistor.
+
+The read-back of the hand-off from run signoff-6's databases gives the following. Instances are
+those of the level's own subcircuit, devices are counted through the whole hierarchy with the
+SRAM bit cells, and the pins include ``VDD`` and ``VSS``.
+
+===============  =====  ===========  ==================  =========  ============  ====
+Level            Files  Subcircuits  Identical repeats   Instances  Devices flat  Pins
+===============  =====  ===========  ==================  =========  ============  ====
+``port_engine``  5      436          84 of 42 cells      38,480     1,306,248     279
+``ntg_top``      6      437          84 of 42 cells      27,445     5,789,206     313
+===============  =====  ===========  ==================  =========  ============  ====
 
 Hand-off timing
 ~~~~~~~~~~~~~~~
@@ -387,7 +421,8 @@ Beyond the pending list, the following were not done or not checked:
   each partition input and each gate that a partition output drives, and its antenna check
   passes.
 * The top's DRC runs the kit's main rules only, and the density rules were not run.
-* No tool has read the LVS netlists back, because of the SRAM netlists' repeated leaf cells.
+* No LVS has compared the hand-off LVS netlists with the hand-off GDS, and the kit's LVS deck
+  has not read them. The read-back shows only that they load and that their pins match.
 
 Known risks
 -----------

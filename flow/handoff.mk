@@ -84,6 +84,16 @@ $(HANDOFF)/$(1)/$(1)_trunks.rpt: $(HANDOFF_LOG)/$(1)_inputs.stamp $(ROOT)/script
 	mv $$@.tmp $$@
 	@grep -h "^check_trunks: " $$@ | sed 's/^/$(1) /'
 
+# The LVS netlist is loaded in KLayout with every file that it includes, and
+# the level's pins held to the abstract's and the netlist's.
+$(HANDOFF_LOG)/$(1)_netlist.log: $(HANDOFF)/$(1)/$(1).cdl $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pg.v \
+  $(HANDOFF_DIR)/read_netlist.py $(if $(2),$(HANDOFF)/$(2)/$(2).cdl)
+	cd $(ROOT) && $(PYTHON_EXE) $(HANDOFF_DIR)/read_netlist.py $(1) > $$@.tmp 2>&1 \
+	  || { grep "^HANDOFF READ BACK\|rror" $$@.tmp | tail -20; exit 1; }
+	mv $$@.tmp $$@
+	@grep -h "^HANDOFF READ BACK" $$@
+HANDOFF_NETLISTS += $(HANDOFF_LOG)/$(1)_netlist.log
+
 HANDOFF_VIEWS += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pg.v .cdl _trunks.rpt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),.$(mode).$(corner).sdc))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/timing/$(1).$(mode).$(corner).rpt))
@@ -101,4 +111,4 @@ $(HANDOFF)/read_back.log: $(filter %.lef %.lib,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
 	mv $@.tmp $@
 	@grep -h "^HANDOFF READ BACK" $@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/read_back.log
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/read_back.log $(HANDOFF_NETLISTS)

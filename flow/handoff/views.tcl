@@ -48,14 +48,27 @@ write_verilog -include_pwr_gnd -remove_cells $fill $out/$level.pg.v
 # The cells, SRAMs and partition come in by .INCLUDE, so that no subcircuit
 # is copied. The kit's files are named by their installed path, the
 # partition's relative to this file.
-set includes [list $kit/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl]
+set masters [list $kit/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl]
 foreach macro $srams {
-    lappend includes $kit/sg13g2_sram/cdl/$macro.cdl
+    lappend masters $kit/sg13g2_sram/cdl/$macro.cdl
 }
-set masters $includes
+set includes $masters
+
+# The partition's netlist includes the kit's files itself. The top leaves
+# those out, because an LVS reader may refuse a subcircuit defined twice.
 if {$level eq "ntg_top"} {
-    lappend masters $handoff/port_engine/port_engine.cdl
-    lappend includes ../port_engine/port_engine.cdl
+    set partition $handoff/port_engine/port_engine.cdl
+    set inner {}
+    foreach {line file} [regexp -all -inline -line {^\.INCLUDE "(.*)"$} [read_text $partition]] {
+        lappend inner $file
+    }
+    set includes [list ../port_engine/port_engine.cdl]
+    foreach file $masters {
+        if {$file ni $inner} {
+            lappend includes $file
+        }
+    }
+    lappend masters $partition
 }
 write_cdl -masters $masters $out/$level.cdl.body
 set deck "* $level LVS netlist, written by make handoff from build/$level/final.odb\n"

@@ -123,8 +123,9 @@ Other notes:
 - Sign-off reads the flow platform's copies of the typical and fast cell views, and the flow and
   the hand-off the kit's own, whose fast hold is the more pessimistic (0.065 against 0.082 ns on
   the partition, read by the hand-off's reports on signoff-6).
-- The LVS netlist of the hand-off has not been read back by an LVS tool: the kit's three SRAM
-  netlists each define the same leaf cells, which KLayout's reader refuses.
+- `make handoff` loads each level's LVS netlist in KLayout. The kit's three SRAM netlists each
+  define the same 42 leaf cells, all identical, and KLayout's reader is given each of them once,
+  as the integration notes describe. No LVS has compared these netlists with the hand-off GDS.
 - The size limits of sign-off, 36,000 cells for `port_engine` and 24,000 for `ntg_top`, are
   twice the requirements' estimates, as the specification intends; the design synthesizes to
   30,849 and 18,370 cells.
