@@ -417,9 +417,10 @@ These stand in the pending list of the sign-off configuration, with their figure
 
 Beyond the pending list, the following were not done or not checked:
 
-* No stricter antenna deck has looked across the partition edge. The top places a diode beside
-  each partition input and each gate that a partition output drives, and its antenna check
-  passes.
+* The antennas across the partition edge are checked by the project's stricter reading of the
+  kit's antenna deck (``make check-antennas``), not by sign-off. The top places a diode beside
+  each partition input and each gate that a partition output drives. A chip that places the
+  partition should do the same, using the antenna figures of the hand-off abstract.
 * The top's DRC runs the kit's main rules only, and the density rules were not run.
 * No LVS has compared the hand-off LVS netlists with the hand-off GDS, and the kit's LVS deck
   has not read them. The read-back shows only that they load and that their pins match.

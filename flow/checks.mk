@@ -73,3 +73,24 @@ boundary-timing:
 boundary-timing-test:
 	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) SETUP_MARGIN=$(BOUNDARY_SETUP_MARGIN) HOLD_MARGIN=$(BOUNDARY_HOLD_MARGIN) \
 	  sh tests/cases/boundary_timing/run.sh
+
+# STRICTER ANTENNA CHECK
+# Each level's final GDS in the kit's antenna deck, with diffusion counted
+# only from the layer that joins it. Sign-off's antenna check and the kit's
+# deck take a partition's driver as protection for the whole net.
+.PHONY: check-antennas check-antennas-test
+check-antennas: $(CHECKS_BUILD)/port_engine/final.gds $(CHECKS_BUILD)/ntg_top/final.gds
+	@mkdir -p $(CHECKS_BUILD)/checks/antenna
+	@cd $(CHECKS_ROOT) && for level in port_engine ntg_top; do \
+	  sh scripts/antenna_strict.sh $(CHECKS_BUILD)/$$level/final.gds $$level $(CHECKS_BUILD)/checks/antenna/$$level \
+	    > $(CHECKS_BUILD)/checks/antenna/$$level.txt 2>&1 & \
+	done; wait; failed=0; for level in port_engine ntg_top; do \
+	  grep -m 12 "^ANTENNA" $(CHECKS_BUILD)/checks/antenna/$$level.txt || echo "ANTENNA FAIL $$level: no verdict"; \
+	  grep -q "^ANTENNA PASS" $(CHECKS_BUILD)/checks/antenna/$$level.txt || failed=1; \
+	done; exit $$failed
+
+# The check must fail on a gate under a long Metal1 plate, also where a
+# driver joins the plate through Metal2 only, and pass where it joins on
+# Metal1.
+check-antennas-test:
+	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh tests/cases/antenna_strict/run.sh

@@ -22,7 +22,7 @@ KIT_VIEWS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(foreach macro,256x64 1024x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib))
 LEVELS = port_engine ntg_top
-STAGES = floorplan macros pins scan grid placed abstract cts groute trunks routed repaired eco eco_round final
+STAGES = floorplan macros pins scan grid placed abstract cts groute trunks routed repaired eco eco_round diodes final
 
 .PHONY: grade FORCE check-floorplan check-floorplan-test check-trunks check-trunks-test $(foreach level,$(LEVELS),route-$(level) synth-$(level) place-$(level) image-$(level) layout-image-$(level) check-floorplan-$(level) $(addsuffix -$(level),$(STAGES)))
 FORCE:
@@ -119,6 +119,11 @@ $(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/extract_$(2).stamp
 	@grep -h "^RESULT" $(BUILD)/$(1)/extract_$(2).log || true
 endef
 
+# The top's final stage follows its diode stage, which places the partition
+# pin diodes that the repair and ECO rounds left out.
+FINAL_FROM_port_engine = eco_round
+FINAL_FROM_ntg_top = diodes
+
 define back_end
 $(eval $(call stage,$(1),cts,$(FLOW_DIR)/scripts/cts.tcl,$(BUILD)/$(1)/placed.odb,$(FLOW_DIR)/scripts/corners.tcl $(if $(filter ntg_top,$(1)),$(FLOW_DIR)/ntg_top/clock.tcl)))
 $(eval $(call stage,$(1),groute,$(FLOW_DIR)/scripts/groute.tcl,$(BUILD)/$(1)/cts.odb,$(FLOW_DIR)/scripts/corners.tcl $(if $(filter ntg_top,$(1)),$(FLOW_DIR)/ntg_top/antennas.tcl)))
@@ -130,7 +135,9 @@ $(eval $(call extraction,$(1),repaired))
 $(eval $(call stage,$(1),eco,$(FLOW_DIR)/scripts/eco.tcl,$(BUILD)/$(1)/repaired.spef,$(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/reroute.tcl $(FLOW_DIR)/scripts/trunks.tcl))
 $(eval $(call extraction,$(1),eco))
 $(eval $(call stage,$(1),eco_round,$(FLOW_DIR)/scripts/eco_round.tcl,$(BUILD)/$(1)/eco.spef,$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/reroute.tcl $(FLOW_DIR)/scripts/trunks.tcl))
-$(eval $(call stage,$(1),final,$(FLOW_DIR)/scripts/finish.tcl,$(BUILD)/$(1)/eco_round.odb,$(FLOW_DIR)/scripts/corners.tcl))
+$(if $(filter ntg_top,$(1)),$(eval $(call stage,$(1),diodes,$(FLOW_DIR)/ntg_top/diodes.tcl,$(BUILD)/$(1)/eco_round.odb,$(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/reroute.tcl $(FLOW_DIR)/scripts/trunks.tcl)))
+$(eval $(call stage,$(1),final,$(FLOW_DIR)/scripts/finish.tcl,$(BUILD)/$(1)/$(FINAL_FROM_$(1)).odb,$(FLOW_DIR)/scripts/corners.tcl))
+$(BUILD)/$(1)/final.odb: export FINAL_FROM := $(FINAL_FROM_$(1))
 
 # The GDS is streamed by KLayout from the final DEF with the kit's cell and
 # SRAM layouts, the partition's GDS at the top, and the platform's layer

@@ -118,8 +118,11 @@ Other notes:
   fails it.
 - The hand-off abstract of each level carries the antenna figures of its pins, but the top still
   reads the partition's flow abstract, which has none. The top places a diode beside each
-  partition input and each gate that a partition output drives; the top's antenna check passes,
-  and no stricter deck has looked at the antennas across the partition edge.
+  partition input and each gate that a partition output drives at global routing, and its last
+  stage (`diodes`) adds those that the repair and ECO buffers left out. `make check-antennas`
+  runs the kit's antenna deck with a diffusion counted only from the layer that joins it, on
+  both levels' GDS. It failed signoff-6's top on 9 ECO buffers with no diode (ratios up to 859
+  against 200), which the kit's own deck and sign-off's antenna check pass.
 - Sign-off reads the flow platform's copies of the typical and fast cell views, and the flow and
   the hand-off the kit's own, whose fast hold is the more pessimistic (0.065 against 0.082 ns on
   the partition, read by the hand-off's reports on signoff-6).
