@@ -504,9 +504,35 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (deck and routing pass)
 
+   * - signoff-7
+     - 0f375b4
+     - ntg_top
+     - make signoff from a clean checkout, resumed at the top's repair stage after a session stop: 29 checks pass, slack and record fail on out-of-date pending row and recorded count; flat timing and boundary check pass
+     - 18,370 synthesized
+     - 595,849
+     - 85.1%
+     - +0.562
+     - 0
+     - +0.066
+     - 0
+     - 0 (deck and routing pass)
+
+   * - trial-20
+     - 9d21b91
+     - ntg_top
+     - signoff-7's second ECO round, diode stage (96 diodes), final and GDS; stricter antenna deck 4 gate shapes over 200 (40 before)
+     - 18,370 synthesized
+     - not recorded
+     - 85.1%
+     - +0.562 (final)
+     - 0
+     - +0.066 (final)
+     - 0
+     - 0 (router)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
 :doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
-:doc:`trial-19`, :doc:`signoff-7`.
+:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`.

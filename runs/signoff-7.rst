@@ -48,8 +48,12 @@ so the final stage renamed none.
 Top
 ---
 
-At 00:05 the top had been routed and extracted, and its repair stage was
-running. Its trunks, routed first, pass the trunk check on the routed database:
+The session that started the run ended while the top was in its repair
+stage. The build folder was kept, and ``make signoff`` was started again in
+the same clone with the same command; every stage whose inputs were unchanged
+was kept, so the top went on from its repair stage (00:22 the next day), and
+the partition's sign-off ran a second time with the same verdict. The trunks,
+routed first, pass the trunk check on the routed database:
 
 ::
 
@@ -57,17 +61,57 @@ running. Its trunks, routed first, pass the trunk check on the routed database:
     RESULT ntg_top cts padded clk registers 1.945 to 2.180 ns
     RESULT ntg_top aclk registers 2.781 ns (clk registers 2.832 ns)
     RESULT ntg_top trunk_route nets 33 drc_violations 0
-    RESULT ntg_top held_trunk_nets 33 rerouted_trunk_nets 0
     RESULT ntg_top route drc_violations 0
     RESULT ntg_top routed slow setup_wns 0.242 ns   hold_wns -0.293 ns (TNS -0.32)
-    RESULT ntg_top routed fast setup_wns 3.276 ns   hold_wns -0.145 ns (TNS -0.15)
-    RESULT ntg_top routed insertion_slow_ns mean 2.799 min 2.613 max 3.244 skew 0.631
+    RESULT ntg_top repaired slow setup_wns 0.560 ns hold_wns 0.013 ns
+    RESULT ntg_top repair drc_violations 0
+    RESULT ntg_top eco detoured_nets 18
+    RESULT ntg_top final slow setup_wns 0.562 ns    hold_wns 0.066 ns
+    RESULT ntg_top final fast setup_wns 3.317 ns    hold_wns 0.053 ns
+    RESULT ntg_top final insertion_slow_ns mean 2.743 min 2.511 max 3.079 skew 0.568
     PASS trunk_layers             0 um below Metal4 in drops to pins, none longer than 6.0 um
 
-Read on the routed top at slow, latest arrivals: the ``clk`` registers lie
-between 2.665 and 2.953 ns from 5% to 95% (0.29 ns) and 2.639 to 3.061 ns from
-1% to 99%, the ``aclk`` registers' mean is 0.04 ns after the ``clk`` mean, and
-the partitions' facing registers (pins at 1.272 to 1.416 ns, plus 1.503 ns)
-come 0.02 ns before to 0.12 ns after the top's mean of 2.798 ns. Repair,
-sign-off, flat timing, the boundary check and the project's other checks had
-not run when this was written.
+Sign-off of the top passed 29 checks, equiv and rtl among them, and failed on
+two items of the project's own records:
+
+::
+
+    FAIL  slack        39 of 40 items passed, 286 s
+            fail pending/*: nothing fails under the pending row ntg_top:slack: remove the row
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 10158, recorded as 10164 (within 0.02)
+    SIGNOFF FAIL ntg_top (not signed off): 29 passed; failed: slack, record; not applicable: frozen, rebuilt, faults
+
+So the hold miss of signoff-6 is gone, and the scan order change removed the
+equiv and rtl misses; the pending rows for them and the recorded count of
+excepted endpoints (6 fewer with the stand-in register removed) were out of
+date. Flat timing and the boundary check pass in both modes and corners:
+
+::
+
+    FLAT func slow_1p08V_125C setup 0.562 ns (TNS 0.000) hold 0.066 ns (TNS 0.000), 2281 unannotated drivers
+    FLAT func fast_1p32V_m40C setup 3.528 ns (TNS 0.000) hold 0.073 ns (TNS 0.000), 2281 unannotated drivers
+    FLAT SKEW func slow_1p08V_125C top_clk late 2.511/3.079/0.568 early 2.075/2.566/0.491 ns, 4894 registers
+    BOUNDARY func slow_1p08V_125C setup: 1076 pins, worst difference +0.362 ns (u_port3/cpl_out_data[18]), 0 above the 0.400 ns margin
+    BOUNDARY func slow_1p08V_125C hold: 1076 pins, worst difference +0.034 ns (u_port1/cfg_rdata[6]), 0 above the 0.040 ns margin
+    FOUR STATE PASS after 2791 cycles
+
+=====================================  ==========  ==========
+Top                                    signoff-6   signoff-7
+=====================================  ==========  ==========
+Setup slack, sign-off (ns)             +0.687      +0.562
+Hold slack, sign-off (ns)              -0.003      +0.066
+Hold slack, flat timing, slow (ns)     -0.127      +0.066
+Hold before repair, routed (ns)        -0.213      -0.293
+Power (mW)                             151.2       151.0
+Mutants caught                         26 of 30    28 of 30
+=====================================  ==========  ==========
+
+Hold before repair was worse than in trial-17 (-0.050 ns); repair closed it.
+The top's ``clk`` registers still spread 0.568 ns in all at slow (0.29 ns from
+5% to 95% on the routed top), against the plan's 0.30 ns.
+
+A stricter reading of the kit's antenna deck, run on this GDS afterwards
+(trial-20), found 40 gate shapes over the limit on buffers that the ECO
+rounds had put on partition output nets, which sign-off and the kit's deck
+pass. The release run that follows adds a stage for them.
