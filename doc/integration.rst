@@ -8,16 +8,17 @@ strip along its north edge. It routes up to TopMetal2. Pin names and functions a
 the :doc:`interface specification <interface>`, and the floorplan, clocking and budgets in
 the :doc:`specification <plan>`.
 
-The partition is signed off (SIGNOFF PASS in run signoff-6). The top is not: run signoff-6
-ends SIGNOFF OPEN, with the items listed under Open items below. The figures in these notes
-come from run signoff-6 unless another run is named. The partition's database in that run is
-the one built in signoff-5, signed off again.
+This is release 1.0, commit b972e8a. Both levels pass sign-off in run release-1.0, which built
+them from the RTL in a clean checkout of that commit: SIGNOFF PASS, and again with
+``--release``. The partition is signed off. The top keeps one open item of the project's own
+checks (see Open items), and a level with an open item is not signed off. The figures in these
+notes come from run release-1.0 unless another run is named.
 
 Pins
 ----
 
 Every signal pin is a 0.20 um Metal4 pin on the north or south edge, except ``clk``, which
-is 0.40 x 2.00 um. The positions below are from the west edge in the LEF of run signoff-6,
+is 0.40 x 2.00 um. The positions below are from the west edge in the LEF of run release-1.0,
 which is the reference for pin positions.
 
 ========  =====================================================  =====  ==================
@@ -66,8 +67,8 @@ and 4.2 ns for time-codes and ``irq``, after the setup uncertainty. Each outside
 from the clock at the block's registers, not at the ``clk`` pin. The hand-off SDC names, for each
 corner, a register clocked near the mean arrival as the reference pin of every port delay. The
 chip's registers that face these pins must therefore be clocked at the block's mean register
-arrival, given below. The block's port registers lie within 0.304 ns of that mean (sign-off,
-signoff-6).
+arrival, given below. The block's port registers lie within 0.133 ns of that mean (sign-off,
+release-1.0).
 
 Clocks
 ------
@@ -89,25 +90,27 @@ arrival at the registers, measured by sign-off from each clock pin, is:
 ===========================================  ========  ========  ========  =========
 Clock path                                   slow      typical   fast      Run
 ===========================================  ========  ========  ========  =========
-``clk`` pin to the top's registers           2.823 ns  1.735 ns  1.197 ns  signoff-6
-``axi_aclk`` pin to the top's registers      2.672 ns  1.703 ns  1.228 ns  signoff-6
-Partition ``clk`` pin to its registers       1.420 ns  0.918 ns  0.646 ns  signoff-6
+``clk`` pin to the top's registers           2.502 ns  1.540 ns  1.061 ns  release-1.0
+``axi_aclk`` pin to the top's registers      2.436 ns  1.552 ns  1.117 ns  release-1.0
+Partition ``clk`` pin to its registers       1.410 ns  0.910 ns  0.641 ns  release-1.0
 ===========================================  ========  ========  ========  =========
 
 The flow's own figures at slow, from the latest edge at each register, are:
 
-* The top's registers are clocked 2.853 to 3.748 ns after ``clk`` (mean 3.091 ns, skew 0.896 ns,
-  5,010 registers, latest edge).
-* The partition ``clk`` pins are reached at 1.381 ns (``u_port0``), 1.402 ns (``u_port1``),
-  1.503 ns (``u_port2``) and 1.484 ns (``u_port3``).
-* Inside a partition the registers are clocked 1.368 to 1.857 ns after its pin (mean 1.560 ns,
-  6,817 registers, signoff-5).
+* The top's registers are clocked 2.511 to 3.079 ns after ``clk`` (mean 2.743 ns, skew 0.568 ns,
+  5,002 registers).
+* The partition ``clk`` pins are reached at 1.352 ns (``u_port0``), 1.252 ns (``u_port1``), 1.363 ns
+  (``u_port2``) and 1.366 ns (``u_port3``).
+* Inside a partition the registers are clocked 1.375 to 1.851 ns after its pin (mean 1.549 ns,
+  6,817 registers).
 
 The partition's insertion is within the plan's budget of 1.6 ns, derived from the margin that
-the top's hold repair gives the boundary's uncommon clock path. The top was rebuilt after
-signoff-6 with the partition pins driven ahead by the insertion of the partition's facing
-registers (1.515 ns); after routing in run trial-17 those registers came 0.13 to 0.21 ns behind
-the top's mean of 2.706 ns. The chip sees one tree of about 2.8 ns at slow.
+the top's hold repair gives the boundary's uncommon clock path. The top's tree drives each
+partition pin ahead by the insertion of the partition's registers that face the top (1.503 ns at
+slow), so that those registers are clocked near the top's own. In flat timing at slow, each partition's
+facing registers and the top registers that they talk to span 0.47 to 0.52 ns (latest edges),
+within the 0.568 ns of the top's own registers. The chip sees one tree
+of about 2.7 ns at slow.
 
 Resets
 ------
@@ -172,11 +175,11 @@ chip's to budget.
 ===============  ======  =========================  ========
 Level            Limit   Static drop, worst rail    Power
 ===============  ======  =========================  ========
-``ntg_top``      1.5%    0.10% (1.18 mV)            151.2 mW
-``port_engine``  1.5%    0.05% (0.58 mV)            32.2 mW
+``ntg_top``      1.5%    0.09% (1.04 mV)            151.0 mW
+``port_engine``  1.5%    0.05% (0.58 mV)            32.1 mW
 ===============  ======  =========================  ========
 
-The top's power includes its four partitions. Both are from sign-off in run signoff-6.
+The top's power includes its four partitions. Both are from sign-off in run release-1.0.
 
 Keep-outs and routing layers
 ----------------------------
@@ -211,7 +214,7 @@ Port                      Dir    Function
 
 Chain k runs from ``scan_in[k]`` through chain k of partitions 0, 1, 2 and 3 in port order, then
 through the top's own segment to ``scan_out[k]``. The lengths are from the shift simulation of
-run trial-17.
+run release-1.0.
 
 =====  ===========================  =================  ===============
 Chain  Each partition's chain k     Top's segment      Total
@@ -346,39 +349,38 @@ The SRAM netlists also give an instance's subcircuit after a ``/``, as CDL does,
 resistors a value, as the reader of the kit's LVS deck does. Otherwise it counts the ``/`` as a
 net and stops at the first resistor.
 
-The read-back of the hand-off from run signoff-6's databases gives the following. Instances are
+The read-back of the hand-off of run release-1.0 gives the following. Instances are
 those of the level's own subcircuit, devices are counted through the whole hierarchy with the
 SRAM bit cells, and the pins include ``VDD`` and ``VSS``.
 
 ===============  =====  ===========  ==================  =========  ============  ====
 Level            Files  Subcircuits  Identical repeats   Instances  Devices flat  Pins
 ===============  =====  ===========  ==================  =========  ============  ====
-``port_engine``  5      436          84 of 42 cells      38,480     1,306,248     279
-``ntg_top``      6      437          84 of 42 cells      27,445     5,789,206     313
+``port_engine``  5      436          84 of 42 cells      38,444     1,306,326     279
+``ntg_top``      6      437          84 of 42 cells      27,587     5,789,154     313
 ===============  =====  ===========  ==================  =========  ============  ====
 
 Hand-off timing
 ~~~~~~~~~~~~~~~
 
-The hand-off reports of run signoff-6's databases give the following worst slacks. No endpoint
-fails at any corner except in the top's hold at slow.
+The hand-off reports of run release-1.0 give the following worst slacks. No endpoint fails at
+any corner.
 
 ===============  ======  ==========  ==========  =========  ==========================
 Level            Mode    Corner      Setup (ns)  Hold (ns)  Sign-off setup, hold (ns)
 ===============  ======  ==========  ==========  =========  ==========================
-``port_engine``  func    slow        0.237       0.087      0.237, 0.087
-``port_engine``  func    typical     1.358       0.087      1.378, 0.114
-``port_engine``  func    fast        1.815       0.065      1.827, 0.082
-``port_engine``  shift   slow        27.367      0.087      27.367, 0.087
-``ntg_top``      func    slow        0.676       -0.003     0.676, -0.003
-``ntg_top``      func    typical     2.609       0.113      2.619, 0.154
-``ntg_top``      func    fast        3.157       0.047      3.167, 0.081
-``ntg_top``      shift   slow        13.646      -0.003     13.646, -0.003
+``port_engine``  func    slow        0.299       0.096      0.299, 0.096
+``port_engine``  func    typical     1.312       0.088      1.318, 0.116
+``port_engine``  func    fast        1.788       0.064      1.804, 0.083
+``port_engine``  shift   slow        27.410      0.096      27.410, 0.096
+``ntg_top``      func    slow        0.562       0.066      0.562, 0.066
+``ntg_top``      func    typical     2.676       0.178      2.673, 0.203
+``ntg_top``      func    fast        3.429       0.083      3.434, 0.100
+``ntg_top``      shift   slow        15.190      0.066      15.190, 0.066
 ===============  ======  ==========  ==========  =========  ==========================
 
-The top's hold miss at slow is one endpoint in each mode (TNS -0.003 ns), listed as
-``ntg_top:slack`` below. With the flow platform's typical and fast views in place of the kit's,
-the partition's hand-off files give sign-off's figures at those corners within 2 ps.
+The typical and fast figures differ from sign-off's because the hand-off reads the kit's cell
+views and sign-off the flow platform's copies (see Notes on the views).
 
 Open items
 ----------
@@ -392,28 +394,20 @@ These stand in the pending list of the sign-off configuration, with their figure
    * - Item
      - Figure
      - Run
-   * - ``ntg_top:slack``
-     - Hold -0.003 ns at slow in ``func`` and ``shift`` on 1 of 10,700 endpoints, on a path of
-       the old scan order. The top has been rebuilt with the new order, a tree balanced as a
-       whole and partition views no longer optimistic (hold before repair -0.050 ns, run
-       trial-17), and has not been signed off since.
-     - signoff-6
-   * - ``flat_hold``
-     - Flat timing of the top with its four partitions missed hold at slow by up to 0.127 ns, on
-       the old scan input path and on ``u_port1``'s ``irq`` output (-0.013 ns). The partition
-       views were up to 0.51 ns optimistic for hold at their pins and are written again. Not yet
-       run on a top built with them.
-     - signoff-6
-   * - ``ntg_top:equiv``, ``ntg_top:rtl``
-     - Open on the 8 ``scan_in`` pins of ``u_port0`` alone, which the RTL and the layout drove
-       from different sources under the old scan order. The new order removes the cause; not
-       yet run on it.
-     - signoff-6
-   * - ``trunk_check``
-     - Clock wires below Metal4 longer than the 6 um pin drop: 41 in the partition (the longest
-       37.64 um) and 11 at the top (the longest 12.20 um). The trunks are now routed first on
-       Metal4 and Metal5 and held; the partition so built has none (run trial-18).
-     - signoff-6
+   * - ``antenna_strict``
+     - The project's stricter reading of the kit's antenna deck (``make check-antennas``) finds
+       4 gate shapes over the limit of 200 on the top, counted from
+       Metal4 up (worst ratio 366.9). One is the partition's hold buffer ``hold6251`` behind u_port2's
+       input ``cfg_wdata[4]``, the other the D input of ``u_timecode.recv_value_q[15]``. Both
+       nets have a diode, which the router joins only through a metal above the gate's own
+       wiring. The kit's deck and sign-off's antenna check pass them, and the partition passes
+       the stricter reading.
+     - release-1.0
+
+Two of the plan's clock targets are not met, and neither is a pending item, since sign-off and
+flat timing pass setup and hold with them. The top's ``clk`` registers spread 0.568 ns at slow
+(latest edges) against a target of 0.30 ns, and the top's two SRAMs are clocked 1.06 ns
+(``u_route``) and 0.98 ns (``u_stats``) ahead of the flops around them, against about 0.8 ns.
 
 Beyond the pending list, the following were not done or not checked:
 

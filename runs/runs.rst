@@ -530,9 +530,35 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (router)
 
+   * - release-1.0
+     - b972e8a
+     - port_engine
+     - make signoff from a clean clone, every stage from synthesis, then signoff run --release: SIGNOFF PASS both times
+     - 30,849 synthesized
+     - 786,951
+     - 56.5%
+     - +0.299
+     - 0
+     - +0.083
+     - 0
+     - 0 (deck and routing pass)
+
+   * - release-1.0
+     - b972e8a
+     - ntg_top
+     - the same run, with the top's diode stage: SIGNOFF PASS both times; flat timing, boundary, four-state, scan shift, trunk and floorplan checks pass; stricter antenna check fails (4 gate shapes, worst 366.9)
+     - 18,370 synthesized
+     - 596,372
+     - 85.1%
+     - +0.562
+     - 0
+     - +0.066
+     - 0
+     - 0 (deck and routing pass)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
 :doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
-:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`.
+:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`.

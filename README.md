@@ -8,40 +8,43 @@ table. The top `ntg_top` holds four copies of the hardened partition `port_engin
 completion crossbar, the expected-route table, statistics, time-codes and the AXI4-Lite
 registers. Each partition has three SRAMs and the top two, 14 in all.
 
-![ntg_top as routed in run signoff-6, Metal1 to Metal5 of its final GDS](runs/images/signoff-6_ntg_top_routed.png)
+![ntg_top as routed in run release-1.0, Metal1 to Metal5 of its final GDS](runs/images/release-1.0_ntg_top_routed.png)
 
-The partition `port_engine` is signed off in the clean run signoff-7 (commit 0f375b4, `make
-signoff` from a clean checkout): SIGNOFF PASS with every check that applies, among them routing,
-drc, LVS, slack (+0.299 ns setup, +0.083 ns hold) and electrical, and its clock trunks pass the
-trunk check (0 wires below Metal4 over the pin drop, against 41 in signoff-6). The top is not signed
-off. Its last full sign-off, signoff-6 (commit ed43e82), ends SIGNOFF OPEN with 28 checks passed.
+**Release 1.0: commit b972e8a.** `make signoff` from a clean checkout of that commit (run
+release-1.0, recorded in [runs/release-1.0.rst](runs/release-1.0.rst)) gives SIGNOFF PASS at both
+levels: `port_engine` with 30 checks and `ntg_top` with 31, and `signoff run --release` passes on
+both. Flat timing of the top with its four partitions, the boundary check of the partition views,
+the four-state simulation, the scan shift at both levels, the trunk check and the floorplan checks
+pass. The project's stricter antenna check fails at the top on two gates, so `ntg_top` keeps one
+open item (`antenna_strict`, below). A level with an open item is not signed off: release 1.0
+signs off `port_engine`, and `ntg_top` has SIGNOFF PASS from sign-off with that item open.
 
-Since then the design has had the changes below, tried in runs trial-16 to trial-18. The clean
-run signoff-7 (commit 0f375b4) takes them all, and had not ended when this was written:
+The release build ran every stage of both levels from synthesis, in a clean clone of b972e8a
+with an empty build folder, and its figures equal those of run signoff-7 and trial-20 to the
+picosecond. Since signoff-6 the design has had these changes, each recorded in its run:
 
-- **Scan order (RTL change after freeze, commit ffec2da).** Each top chain now runs from
+- **Scan order (RTL change after freeze, commit ffec2da).** Each top chain runs from
   `scan_in[k]` through chain k of partitions 0 to 3 and then the top's own segment to
-  `scan_out[k]`, and the RTL's one-flop stand-in for the top segment is gone. The top's equiv
-  and rtl checks could not prove u_port0's scan_in pins while the RTL and the layout drove them
-  from different sources. The change was read against the requirements before the rebuild
-  (design review, nine cases).
+  `scan_out[k]`, and the RTL's one-flop stand-in is gone. This removed signoff-6's equiv and rtl
+  misses at the top.
 - **Top clock tree.** Far-leaf registers join a near leaf or a buffer beside their leaf, every
   branch is padded to within 0.25 ns of its latest register, and each partition pin is driven
-  ahead by the insertion of the partition's facing registers. The plan now states skew targets
-  (0.30 ns at slow) among the top's registers, between `aclk` and `clk`, and across the boundary.
-- **Partition timing views.** The views were optimistic at the partition pins by up to 0.51 ns
-  for hold against flat timing (driving cells counted twice, derates on lumped arcs, one mode).
-  Written again, they read at most 0.035 ns (hold) and 0.388 ns (setup) better than flat timing
-  on signoff-6, and a new boundary check compares the two pin by pin.
-- **Clock trunks.** The trunk nets are routed alone on Metal4 and Metal5 in a stage of their own,
-  and every later route holds their wires. The partition so built passes the trunk check at
-  every stage (trial-18).
-- **Hand-off.** `make handoff` writes each level's views for chip integration (doc/integration.rst).
+  ahead by the insertion of the partition's facing registers. Hold at the top now passes in
+  sign-off and in flat timing.
+- **Partition timing views.** Written again with their derates in both modes, they read at most
+  0.034 ns (hold) and 0.362 ns (setup) better than flat timing at the partition pins (boundary
+  check, release-1.0), within the margins that the top keeps.
+- **Clock trunks.** The trunk nets are routed alone on Metal4 and Metal5 in a stage of their
+  own, and every later route holds their wires. Both levels pass the trunk check.
+- **Partition pin diodes.** A last top stage adds the antenna diodes that the repair and ECO
+  buffers left out on nets across the partition edge (trial-20).
+- **Hand-off.** `make handoff` writes each level's views for chip integration and reads the LEF,
+  Liberty and LVS netlists back (doc/integration.rst).
 
 **RTL freeze: commit 56351f0.** The RTL has changed once since, in the top's scan wiring
 (commit ffec2da, above). The bench passes all twelve runs on it, coverage reaches 99.6% of lines
-and 98.8% of branches at the top, and the top's mutants catch 28 of 30 (local CI run on commit
-6ffffaa, with an empty HOME in a clean clone), and the outline was derived from the frozen RTL's measured
+and 98.8% of branches at the top, and the top's mutants catch 28 of 30 (release-1.0; `.ci/run`
+also passes at b972e8a in a clean clone with an empty HOME), and the outline was derived from the frozen RTL's measured
 area: partition 1,357.44 x 1,557.36 um, as the Jackfruit-NTG specification derives it in its
 section Floorplan. The die was declared at 5,599.68 x 1,890.00 um at the freeze. Its top strip
 has since grown from 72 to 96 rows, because the top's detailed route did not converge in the
@@ -52,20 +55,21 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.299 ns in sign-off (signoff-7); ntg_top +0.676 ns in sign-off and flat (signoff-6) | signoff-7, signoff-6 |
-| Hold, slow and fast | at least 0 | port_engine +0.083 ns (signoff-7); ntg_top -0.003 ns at slow (one scan input, pending); flat -0.127 ns at slow (pending), +0.074 ns at fast (signoff-6) | signoff-7, signoff-6 |
+| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.299 ns, ntg_top +0.562 ns in sign-off; flat timing +0.562 ns | release-1.0 |
+| Hold, slow and fast | at least 0 | port_engine +0.083 ns, ntg_top +0.066 ns in sign-off; flat timing +0.066 ns at slow, +0.073 ns at fast | release-1.0 |
 | Throughput | 32 cycles per 62-byte packet | 32.00 (`FIGURE packet_cycles`) | bench `test=workload` |
-| Utilization per partition | 56% | 56.5% routed, without fill | signoff-5 |
-| Partition clock insertion | at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.42 ns mean in sign-off; the registers facing the top 1.515 ns | signoff-6, trial-17 |
-| SRAM clock advance | about 0.8 ns | partition 0.62 to 0.85 ns routed; top 1.19 and 0.79 ns routed | signoff-5 |
-| Cells per port engine | 18,000 estimated, at most 36,000 | 30,849 synthesized, 28,679 logic cells (the top 18,367) | signoff-6 |
+| Utilization per partition | 56% | 56.5% routed, without fill | release-1.0 |
+| Partition clock insertion | at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.41 ns mean in sign-off | release-1.0 |
+| Top clock skew | 0.30 ns at slow (the plan's target, from the hold budget) | top `clk` registers 0.568 ns in all (latest edges, flat timing, release-1.0); on the routed top of signoff-7 the `aclk` mean 0.04 ns after the `clk` mean and the partitions' facing registers 0.02 ns before to 0.12 ns after it | release-1.0, signoff-7 |
+| SRAM clock advance | about 0.8 ns | partition 0.60 to 0.84 ns; top 1.06 and 0.98 ns | release-1.0 |
+| Cells per port engine | 18,000 estimated, at most 36,000 | 30,849 synthesized, 28,679 logic cells (the top 18,370) | release-1.0 |
 | Die | about 3:1 | 5,599.68 x 1,980.72 um, 2.83:1 (strip of 96 rows after the freeze) | signoff-2 |
-| Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan` |
-| Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-2 |
-| Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition; 8 top chains of 4,010 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both levels | trial-17, `make scan-shift` |
-| Power and static IR drop | 3% (1.5% per level) | port_engine 32.2 mW, 0.05%; ntg_top 151.2 mW with its partitions, 0.10% | signoff-6 |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | fails at both levels in signoff-6: 41 (partition) and 11 (top) wires below Metal4 longer than a 6 um pin drop; with trunk-first routing, 0 on the signed-off partition and 0 in a routed top | signoff-6, signoff-7, trial-19, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | port_engine PASS (30 checks); ntg_top SIGNOFF OPEN in signoff-6 (28 passed; open: equiv, rtl, slack), not signed off since the rebuild | signoff-7, signoff-6 |
+| Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan`, release-1.0 |
+| Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | release-1.0 |
+| Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition; 8 top chains of 4,010 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both levels | release-1.0, `make scan-shift` |
+| Power and static IR drop | 3% (1.5% per level) | port_engine 32.1 mW, 0.05%; ntg_top 151.0 mW with its partitions, 0.09% | release-1.0 |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | no wire below Metal4 longer than the 6 um pin drop at either level | release-1.0, `check_trunks` |
+| Sign-off | SIGNOFF PASS at both levels | port_engine PASS (30 checks), ntg_top PASS (31 checks), and both pass `--release`; ntg_top keeps one open project item | release-1.0 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
@@ -75,28 +79,14 @@ derates unless stated.
 A level with an open item is not signed off. Open items stand in `signoff/pending` with their
 figures:
 
-- **The top's sign-off.** The top has not been signed off since signoff-6, whose hold miss
-  (-0.003 ns) and whose open equiv and rtl rows came from the old scan order and tree. Run
-  trial-17 built the top with the new order, tree and views to routing, where hold before repair
-  read -0.050 ns at slow against -0.213 ns in signoff-6. The clean run signoff-7 (commit 0f375b4)
-  was started for the full sign-off and had not ended when this was written.
-- **Clock skew at the top.** The plan's target is 0.30 ns at slow among the top's `clk`
-  registers, between `aclk` and `clk`, and across the boundary. After routing in trial-17 the
-  `aclk` registers sit 0.07 ns ahead of the `clk` registers and the partitions' facing registers
-  0.13 to 0.21 ns behind, but the top's own `clk` registers spread 0.38 ns from 1% to 99% and
-  0.52 ns in all. Stronger buffers in the tree's levels (trial-19) did not narrow the band.
-  Flat timing prints the three skews from now on; no run has printed them on the new tree yet.
-- **Flat hold.** Signoff-6's flat misses came from partition views that were up to 0.51 ns
-  optimistic for hold. The views are written again, and the top keeps 0.40 ns setup and 0.04 ns
-  hold for what a view cannot carry (boundary check). Flat timing has not been run on a top built
-  with them.
-- **Clock trunks.** Signoff-6: 41 wires below Metal4 over the 6 um pin drop in the partition and
-  11 at the top. The trunk nets are now routed alone on Metal4 and Metal5 first and held by every
-  later route. The partition signed off in signoff-7 has none, and a top routed so has none
-  (trial-19); the top has not been built to its final database with it yet.
-- **Equivalence at the top.** Signoff-6's rtl and equiv failed only on u_port0's scan_in pins,
-  which the RTL and the layout drove from different sources. The scan order change removes that
-  cause; neither check has run on the new order.
+- **Antennas across the partition edge** (`antenna_strict`, `ntg_top`). The kit's antenna deck
+  counts a partition's output driver as protection for a whole net even where only a higher metal
+  joins it, and sign-off's antenna check cannot see inside the partition. The project's stricter
+  reading of the deck (`make check-antennas`) found 40 gate shapes over the limit on the top of
+  signoff-7, all on ECO buffers with no diode on their net. The top's diode stage removes those;
+  two gates remain (four gate shapes), a hold buffer inside u_port2 behind its input
+  `cfg_wdata[4]` (ratio 366.9) and the D input of `u_timecode.recv_value_q[15]` (200.1), whose
+  diodes join the net only above the gate's own wiring (release-1.0). The partition passes.
 
 Other notes:
 
@@ -104,12 +94,17 @@ Other notes:
   shown equivalent in the design review (an SRAM read enable during writes, and a flag that a
   disconnect past the end marker leaves set). The partition's mutants catch 26 of 30.
 - The top's deck runs the kit's main rules, with each signed-off partition as a black box, and
-  passes (signoff-5, 24 minutes). The extra rules are left out at the top, as a release of over
+  passes (release-1.0). The extra rules are left out at the top, as a release of over
   10,000 cells does: on the flat die they ran for over three hours without a verdict
   (signoff-4). The partition's deck runs them and passes. The density rules were not run at
   either level.
-- The SRAM of u_route was clocked 1.19 ns ahead of its flops (signoff-5), against about 0.8 ns
-  planned; trial-17 read 0.99 ns after routing. Its slack passes.
+- Two of the plan's own clock targets are not met, and both are left as they are because slack
+  passes with margin in sign-off and flat timing. The top's `clk` registers spread 0.568 ns at
+  slow against the 0.30 ns target (0.29 ns from 5% to 95% on signoff-7's routed top); stronger
+  tree buffers did not narrow it (trial-19). The top's SRAMs are clocked 1.06 ns (u_route) and
+  0.98 ns (u_stats) ahead of the flops around them, against about 0.8 ns planned.
+- Flat timing reports 2,281 drivers without parasitics at the top and does not judge them; each
+  level's sign-off judges its own annotation.
 - The flow's repair round repairs hold before its second slew pass, whose buffers then speed up
   padded paths (the top read -0.059 ns at fast after it); the second ECO round repairs hold again.
 - The floorplan check admits in the top's south band the cells of the lane paths, the port's net
@@ -122,7 +117,8 @@ Other notes:
   stage (`diodes`) adds those that the repair and ECO buffers left out. `make check-antennas`
   runs the kit's antenna deck with a diffusion counted only from the layer that joins it, on
   both levels' GDS. It failed signoff-6's top on 9 ECO buffers with no diode (ratios up to 859
-  against 200), which the kit's own deck and sign-off's antenna check pass.
+  against 200), which the kit's own deck and sign-off's antenna check pass; what remains is the
+  open item above.
 - Sign-off reads the flow platform's copies of the typical and fast cell views, and the flow and
   the hand-off the kit's own, whose fast hold is the more pessimistic (0.065 against 0.082 ns on
   the partition, read by the hand-off's reports on signoff-6).
@@ -160,6 +156,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for the protocol models (`apt-get i
 | `make boundary-timing-test` | shows that check failing on a view whose irq output is 0.2 ns late |
 | `make handoff` | writes each level's hand-off views from its final database and sign-off parasitics, and reads them back (see doc/integration.rst) |
 | `make check-trunks` | holds every clock net to the last gating level to Metal4 and Metal5 at 0.40 um |
+| `make check-antennas` | the kit's antenna deck on both levels' final GDS, with a diffusion counted only from the layer that joins it |
+| `make check-antennas-test` | shows that check failing on two of three small layouts and passing on the third |
 | `make layout-image-ntg_top` | draws a level's final GDS into `build/` (also `layout-image-port_engine`) |
 | `make ci` | what `.ci/run` runs |
 
