@@ -96,6 +96,68 @@ The top's own ``clk`` registers spread 0.568 ns at slow in flat timing
 diode stage placed 96 diodes and left no router violation; final slack is
 that of signoff-7's top to the picosecond.
 
+Hand-off reports
+----------------
+
+The head of two of the hand-off timing reports, made in ``sta`` from the
+handed-off netlist, SDC and SPEF:
+
+::
+
+    ntg_top timing, mode func, corner slow_1p08V_125C, with the sign-off parasitics
+
+    Netlist      ntg_top.v
+    Constraints  ntg_top.func.slow_1p08V_125C.sdc
+    Parasitics   ntg_top_slow_1p08V_125C.spef
+    Cell views   sg13g2_stdcell_slow_1p08V_125C.lib
+                 RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+                 RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+                 RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+                 port_engine_slow_1p08V_125C.lib
+
+    Derates and uncertainty, as the SDC sets them:
+      set_clock_uncertainty -setup 0.3000 clk
+      set_clock_uncertainty -hold 0.0500 clk
+      set_clock_uncertainty -setup 0.6000 aclk
+      set_clock_uncertainty -hold 0.0500 aclk
+      set_timing_derate -cell_delay -early 0.9500
+      set_timing_derate -net_delay -early 0.9500
+      set_timing_derate -cell_delay -late 1.1340
+      set_timing_derate -cell_check -late 1.1340
+      set_timing_derate -net_delay -late 1.0500
+
+    Found 157 unannotated drivers.
+    Found 0 partially unannotated drivers.
+
+    Check    WNS (ns)   TNS (ns)  Violating endpoints
+    setup       0.562      0.000                    0
+    hold        0.066      0.000                    0
+
+::
+
+    port_engine timing, mode func, corner fast_1p32V_m40C, with the sign-off parasitics
+
+    Netlist      port_engine.v
+    Constraints  port_engine.func.fast_1p32V_m40C.sdc
+    Parasitics   port_engine_fast_1p32V_m40C.spef
+    Cell views   sg13g2_stdcell_fast_1p32V_m40C.lib
+                 RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+                 RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
+                 RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+    Derates and uncertainty, as the SDC sets them:
+      set_clock_uncertainty -setup 0.3000 clk
+      set_clock_uncertainty -hold 0.0500 clk
+      set_timing_derate -early 0.9500
+      set_timing_derate -late 1.0500
+
+    Found 533 unannotated drivers.
+    Found 0 partially unannotated drivers.
+
+    Check    WNS (ns)   TNS (ns)  Violating endpoints
+    setup       1.788      0.000                    0
+    hold        0.064      0.000                    0
+
 Open
 ----
 
