@@ -401,7 +401,8 @@ These stand in the pending list of the sign-off configuration, with their figure
        input ``cfg_wdata[4]``, the other the D input of ``u_timecode.recv_value_q[15]``. Both
        nets have a diode, which the router joins only through a metal above the gate's own
        wiring. The kit's deck and sign-off's antenna check pass them, and the partition passes
-       the stricter reading.
+       the stricter reading. Buffers beside every partition pin cleared these two gates but
+       failed others on the same cause (run trial-21), so they are not in the release.
      - release-1.0
 
 Two of the plan's clock targets are not met, and neither is a pending item, since sign-off and

@@ -556,9 +556,22 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (deck and routing pass)
 
+   * - trial-21
+     - b972e8a with buffers beside the partition pins (not kept)
+     - ntg_top
+     - 1,076 buffers beside the partition pins, from placement on release-1.0's build; the repair stage's reroute stopped at 1,141 violations after 10 iterations; at the routed stage the stricter antenna reading gives 23 shapes, worst 879.9, against release-1.0's 30, worst 423.8
+     - 18,370 synthesized
+     - n/a
+     - 85.1%
+     - +0.304 (routed)
+     - 0
+     - -0.178 (routed)
+     - 0
+     - 0 (routed), 1,141 (repair, stopped)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
 :doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
-:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`.
+:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`.

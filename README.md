@@ -80,13 +80,19 @@ A level with an open item is not signed off. Open items stand in `signoff/pendin
 figures:
 
 - **Antennas across the partition edge** (`antenna_strict`, `ntg_top`). The kit's antenna deck
-  counts a partition's output driver as protection for a whole net even where only a higher metal
-  joins it, and sign-off's antenna check cannot see inside the partition. The project's stricter
-  reading of the deck (`make check-antennas`) found 40 gate shapes over the limit on the top of
-  signoff-7, all on ECO buffers with no diode on their net. The top's diode stage removes those;
-  two gates remain (four gate shapes), a hold buffer inside u_port2 behind its input
-  `cfg_wdata[4]` (ratio 366.9) and the D input of `u_timecode.recv_value_q[15]` (200.1), whose
-  diodes join the net only above the gate's own wiring (release-1.0). The partition passes.
+  counts a driver as protection for a whole net even where only a higher metal joins it, and
+  sign-off's antenna check cannot see inside the partition. The project's stricter reading of
+  the deck (`make check-antennas`) fails the top of release-1.0 on two gates (four gate shapes,
+  counted from Metal4 up): a hold buffer inside u_port2 behind its input `cfg_wdata[4]` (ratio
+  366.9) and the D input of `u_timecode.recv_value_q[15]` (200.1). Both nets have a diode,
+  which the router joins only above the gate's own wiring. Three attempts have been made:
+  diodes at global routing (40 shapes on signoff-7's top), a last diode stage (4 shapes, in the
+  release), and buffers beside every partition pin (trial-21, not kept). The buffers cleared
+  both gates but left 23 shapes at the routed stage, up to 879.9, on their own inputs and on
+  nets that the top drives itself, against 30 up to 423.8 without them, and the repair stage
+  after them did not route. The cause is the router's layer choice on any net, not the edge
+  alone. A next attempt would draw and hold each diode's wire to its gate on Metal1 or Metal2
+  before detailed routing. The partition passes.
 
 Other notes:
 
