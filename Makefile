@@ -4,16 +4,9 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test mutants model model-faults early check-floorplan ci signoff signoff-port_engine signoff-ntg_top signoff-ntg_top_eco figures clean
+.PHONY: all test mutants model model-faults early check-floorplan ci signoff signoff-port_engine signoff-ntg_top figures clean
 
-# The top that sign-off, the project's checks and the hand-off take is the
-# antenna ECO on the released top.
-FINAL_DIR_port_engine = $(BUILD)/port_engine
-FINAL_DIR_ntg_top = $(BUILD)/eco/ntg_top
-SIGNOFF_RUN_port_engine = $(BUILD)/signoff/port_engine
-SIGNOFF_RUN_ntg_top = $(BUILD)/signoff/ntg_top_eco
-
-all: route-port_engine route-ntg_top eco-ntg_top handoff
+all: route-port_engine route-ntg_top handoff
 
 # FUNCTION
 
@@ -41,17 +34,16 @@ ci: test mutants four-state check-antennas-test place-port_engine check-floorpla
 	$(MAKE) PARTITION_SOURCE=abstract early
 
 # SIGN-OFF
-# Every level from the RTL to its GDS and the antenna ECO on the top, then
-# sign-off of the partition and of the ECO top in every mode, and the
-# project's own checks on them. The partition's sign-off runs beside the
-# top's back end. A failing step does not stop
+# Every level from the RTL to its GDS, then sign-off of each level in every
+# mode, and the project's own checks on them. The partition's sign-off runs
+# beside the top's back end. A failing step does not stop
 # the ones after it, and the target fails at the end if any did.
 CHECK_STEPS = flat-timing boundary-timing four-state scan-shift check-trunks check-antennas check-floorplan-port_engine check-floorplan-ntg_top figures
 signoff: grade
 	@failed=""; \
 	$(MAKE) --no-print-directory route-port_engine || failed="$$failed route-port_engine"; \
 	$(MAKE) --no-print-directory -j2 signoff-port_engine route-ntg_top || failed="$$failed signoff-port_engine/route-ntg_top"; \
-	for step in eco-ntg_top signoff-ntg_top_eco $(CHECK_STEPS); do \
+	for step in signoff-ntg_top $(CHECK_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
@@ -62,16 +54,12 @@ signoff-port_engine: route-port_engine
 signoff-ntg_top: route-ntg_top
 	signoff run signoff/ntg_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ntg_top
 
-signoff-ntg_top_eco: eco-ntg_top
-	signoff run signoff/ntg_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ntg_top_eco
-
 # Utilization, clock insertion delay and skew of each level, as its final
 # stage measured them.
-figures: build/port_engine/final.odb build/ntg_top/final.odb build/eco/ntg_top/final.odb
-	@grep -h "^RESULT .* \(utilization\|final insertion_slow_ns\|final partition\|final sram_advance\|final slow\|final fast\|antenna_eco\)" \
-	  build/port_engine/final.log build/ntg_top/final.log build/eco/ntg_top/final.log
+figures: build/port_engine/final.odb build/ntg_top/final.odb
+	@grep -h "^RESULT .* \(utilization\|final insertion_slow_ns\|final partition\|final sram_advance\|final slow\|final fast\)" \
+	  build/port_engine/final.log build/ntg_top/final.log
 
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/handoff.mk
--include eco/eco.mk

@@ -12,11 +12,11 @@ HANDOFF_LOG = $(HANDOFF)/log
 # follows both sign-off runs, and alone it takes the databases as they stand. A
 # missing input stops it with the target that makes it.
 HANDOFF_AFTER_port_engine = $(if $(filter all,$(or $(MAKECMDGOALS),all)),signoff-port_engine)
-HANDOFF_AFTER_ntg_top = $(if $(filter all,$(or $(MAKECMDGOALS),all)),signoff-ntg_top_eco)
+HANDOFF_AFTER_ntg_top = $(if $(filter all,$(or $(MAKECMDGOALS),all)),signoff-ntg_top)
 FINAL_DIR_port_engine ?= $(BUILD)/port_engine
-FINAL_DIR_ntg_top ?= $(BUILD)/eco/ntg_top
+FINAL_DIR_ntg_top ?= $(BUILD)/ntg_top
 SIGNOFF_RUN_port_engine ?= $(BUILD)/signoff/port_engine
-SIGNOFF_RUN_ntg_top ?= $(BUILD)/signoff/ntg_top_eco
+SIGNOFF_RUN_ntg_top ?= $(BUILD)/signoff/ntg_top
 HANDOFF_ENV = FINAL_DIR=$(FINAL_DIR_$(1)) SIGNOFF_RUN=$(SIGNOFF_RUN_$(1))
 HANDOFF_GRADE = $(addprefix $(BUILD)/grade/,derate_slow.sdc derate_typical.sdc derate_fast.sdc \
   $(foreach cells,sg13g2_stdcell RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(cells)_slow_1p08V_125C.lib))
@@ -26,7 +26,7 @@ $(HANDOFF_LOG)/$(1)_inputs.stamp: FORCE $(HANDOFF_AFTER_$(1))
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOG)
 	@missing=0; \
 	for file in $(FINAL_DIR_$(1))/final.odb $(FINAL_DIR_$(1))/final.gds $(if $(filter port_engine,$(1)),$(BUILD)/port_engine/port_engine.lef); do \
-	  test -f $$$$file || { echo "handoff $(1): missing $$$$file (make $(if $(filter ntg_top,$(1)),eco-ntg_top,route-$(1)))"; missing=1; }; \
+	  test -f $$$$file || { echo "handoff $(1): missing $$$$file (make route-$(1))"; missing=1; }; \
 	done; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  file=$(SIGNOFF_RUN_$(1))/parasitics/$$$$corner.spef; \

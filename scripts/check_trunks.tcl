@@ -23,16 +23,11 @@ proc um {value} {
 }
 
 # TRUNK NETS
-# The trunk runs from the clk pin through the last level of clock gates. A
-# trunk net is a clock net, found from the clk pin through buffers and
-# inverters, from which a clock gate is reached.
-set root [$block findBTerm clk]
-if {$root eq "NULL" || [$root getNet] eq "NULL"} {
-    report FAIL root "no clk pin with a net"
-    puts "check_trunks: 1 failed"
-    exit 1
-}
-
+# The trunk runs from each clock root through the last level of clock
+# gates. A root is an input pin whose net reaches a clock pin (CLK, an
+# SRAM's A_CLK or a partition's clk) through buffers and inverters. A trunk
+# net is the root's own net, or a clock net found from it through buffers
+# and inverters from which a clock gate or a partition's clk pin is reached.
 proc repeater {iterm} {
     expr {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]}
 }
@@ -47,46 +42,96 @@ proc driven_nets {iterm} {
     return $nets
 }
 
-# Clock gates below a net, through buffers and inverters.
-proc gates_below {net} {
-    set gates {}
+proc partition_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    expr {[$iterm isInputSignal] && [$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]
+        && [[$iterm getMTerm] getName] eq "clk"}
+}
+
+# Clock gates and partition clk pins below a net, through buffers and
+# inverters, each as INSTANCE or INSTANCE/clk.
+proc ends_below {net} {
+    set ends {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
-            lappend gates [[$iterm getInst] getName]
+            lappend ends [[$iterm getInst] getName]
+        } elseif {[partition_pin $iterm]} {
+            lappend ends [[$iterm getInst] getName]/clk
         } elseif {[repeater $iterm]} {
             foreach next [driven_nets $iterm] {
-                lappend gates {*}[gates_below $next]
+                lappend ends {*}[ends_below $next]
             }
         }
     }
-    return $gates
+    return $ends
 }
 
-set trunk_nets {}
-set gates {}
-set queue [list [$root getNet]]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set below [gates_below $net]
-    if {![llength $below]} continue
-    lappend trunk_nets $net
-    lappend gates {*}$below
+proc clocks_below {net} {
     foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] in {CLK A_CLK} || [partition_pin $iterm]} {
+            return 1
+        }
         if {[repeater $iterm]} {
-            lappend queue {*}[driven_nets $iterm]
+            foreach next [driven_nets $iterm] {
+                if {[clocks_below $next]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set roots {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && [clocks_below [$bterm getNet]]} {
+        lappend roots [$bterm getNet]
+    }
+}
+set root_names [lsort [lmap net $roots {$net getName}]]
+set expected_roots [expr {$::env(LEVEL) eq "ntg_top" ? {axi_aclk clk} : {clk}}]
+report [expr {$root_names eq $expected_roots ? "PASS" : "FAIL"}] roots \
+    "clock roots [join $root_names {, }] (expected [join $expected_roots {, }])"
+
+set trunk_nets {}
+set ends {}
+foreach root $roots {
+    set queue [list $root]
+    set root_trunk 0
+    set root_ends {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set below [ends_below $net]
+        if {$net ne $root && ![llength $below]} continue
+        lappend trunk_nets $net
+        incr root_trunk
+        lappend root_ends {*}$below
+        foreach iterm [$net getITerms] {
+            if {[repeater $iterm]} {
+                lappend queue {*}[driven_nets $iterm]
+            }
+        }
+    }
+    set root_ends [lsort -unique $root_ends]
+    puts [format "     %-24s %d trunk nets to %d clock gates and partition clk pins" [$root getName] $root_trunk [llength $root_ends]]
+    lappend ends {*}$root_ends
+}
+set ends [lsort -unique $ends]
+set all_ends 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        incr all_ends
+    }
+    foreach iterm [$inst getITerms] {
+        if {[partition_pin $iterm] && [$iterm getNet] ne "NULL"} {
+            incr all_ends
         }
     }
 }
-set gates [lsort -unique $gates]
-set all_gates 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-        incr all_gates
-    }
-}
-report [expr {[llength $gates] > 0 && [llength $gates] == $all_gates ? "PASS" : "FAIL"}] tree \
-    "[llength $trunk_nets] trunk nets from the clk pin to [llength $gates] of the $all_gates clock gates"
+report [expr {[llength $ends] > 0 && [llength $ends] == $all_ends ? "PASS" : "FAIL"}] tree \
+    "[llength $trunk_nets] trunk nets from [llength $roots] roots to [llength $ends] of the $all_ends clock gates and partition clk pins"
 
 # RULE, LAYERS AND WIDTH OF EACH TRUNK NET
 # Every wire of a trunk net on Metal4 and Metal5 must be at least the trunk

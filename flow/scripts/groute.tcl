@@ -1,4 +1,5 @@
 source flow/scripts/corners.tcl
+source flow/scripts/trunks.tcl
 load_stage cts
 set ::clock_tree_built 1
 read_stage_constraints
@@ -17,9 +18,7 @@ foreach layer {Metal4 Metal5 TopMetal1} {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
 
-if {$level eq "ntg_top"} {
-    source flow/ntg_top/antennas.tcl
-}
+source flow/$level/antennas.tcl
 
 # GLOBAL ROUTE
 # The router's report is read back for the total overflow, and a report
@@ -60,51 +59,23 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement
 
 # CLOCK TRUNKS
-# The trunk runs from the clk pin through the last level of clock gates:
-# every clock net from which a clock gate is reached through buffers and
-# inverters takes the trunk rule of the grade (0.40 um on Metal4 and
-# Metal5). The global router keeps every clock net that drives no register
-# on Metal4 and Metal5, the trunk among them. The rule goes on after the
-# repairs, and the whole design is routed again: an incremental route of a
-# clock net with the rule stopped in the maze router (GRT-0183). With the
-# rule on every such net (432, with the upper levels of the register tree
-# and the gated subtrees) the router did not converge in 50 iterations.
+# Every trunk net (trunks.tcl) takes the trunk rule of the grade (0.40 um on
+# Metal4 and Metal5). The global router keeps every clock net that drives
+# no register on Metal4 and Metal5, the trunk among them. The rule goes on
+# after the repairs, and the whole design is routed again: an incremental
+# route of a clock net with the rule stopped in the maze router
+# (GRT-0183). With the rule on every such net (432, with the upper levels
+# of the register tree and the gated subtrees) the router did not converge
+# in 50 iterations.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} {
     error "the floorplan has no clock_trunk rule"
 }
-proc reaches_gate {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match sg13g2_*lgcp* $master]} {
-            return 1
-        }
-        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-            set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]]
-            if {[$output getNet] ne "NULL" && [reaches_gate [$output getNet]]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-set trunk_nets {}
-set queue [list [[$block findBTerm clk] getNet]]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {![reaches_gate $net]} continue
-    lappend trunk_nets $net
+set roots [clock_roots $block]
+puts "RESULT $level clock_roots [join [lmap net $roots {$net getName}] { }]"
+set trunk_nets [find_trunk_nets $block]
+foreach net $trunk_nets {
     $net setNonDefaultRule $trunk_rule
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
 }
 puts "RESULT $level trunk_nets [llength $trunk_nets]"
 

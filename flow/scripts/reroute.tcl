@@ -1,18 +1,16 @@
 source flow/scripts/trunks.tcl
 
 # CLOCK NETS
-# Every net from a clock pin through buffers, inverters and clock gates.
+# Every net from each clock root (trunks.tcl) through buffers, inverters
+# and clock gates.
 # Repairs on a routed database keep out of them. Run signoff-1 resized and
 # moved cells on the tree, rerouted its nets incrementally and left four
 # clock nets open and the trunk rule's spacing broken.
 proc clock_net_set {block} {
     set nets [dict create]
-    set queue {}
-    foreach port {clk aclk} {
-        set bterm [$block findBTerm $port]
-        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-            lappend queue [$bterm getNet]
-        }
+    set queue [clock_roots $block]
+    if {![llength $queue]} {
+        error "no clock root found"
     }
     while {[llength $queue]} {
         set queue [lassign $queue net]

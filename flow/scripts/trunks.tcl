@@ -7,6 +7,73 @@
 # later detailed route holds them as special wires of their drawn width,
 # which the router neither moves nor reads too narrow.
 
+# CLOCK ROOTS AND TRUNK NETS
+# A clock root is an input port whose net reaches a clock pin through
+# buffers and inverters: clk at the partition, clk and axi_aclk at the top.
+# The trunk runs from each root through the last level of clock gates: the
+# root's own net, and every clock net from which a clock gate or the clk pin
+# of a hardened partition is reached through buffers and inverters. SRAMs
+# are blocks too, but their clock pins are leaves of the register tree.
+proc repeater_nets {iterm} {
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        return {}
+    }
+    lmap output [[$iterm getInst] getITerms] {
+        expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? [$output getNet] : [continue]}
+    }
+}
+
+proc partition_clock_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    expr {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]] && [[$iterm getMTerm] getName] eq "clk"}
+}
+
+proc trunk_end {iterm} {
+    expr {[$iterm isInputSignal] && ([string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]] || [partition_clock_pin $iterm])}
+}
+
+proc clock_pin {iterm} {
+    set pin [[$iterm getMTerm] getName]
+    expr {[$iterm isInputSignal] && ($pin in {CLK A_CLK} || [partition_clock_pin $iterm])}
+}
+
+proc reaches {net test} {
+    foreach iterm [$net getITerms] {
+        if {[$test $iterm]} {
+            return 1
+        }
+        foreach next [repeater_nets $iterm] {
+            if {[reaches $next $test]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc clock_roots {block} {
+    lmap bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        expr {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [reaches $net clock_pin] ? $net : [continue]}
+    }
+}
+
+proc find_trunk_nets {block} {
+    set trunk {}
+    foreach root [clock_roots $block] {
+        set queue [list $root]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {$net ne $root && ![reaches $net trunk_end]} continue
+            lappend trunk $net
+            foreach iterm [$net getITerms] {
+                lappend queue {*}[repeater_nets $iterm]
+            }
+        }
+    }
+    return $trunk
+}
+
 proc trunk_nets {block} {
     lmap net [$block getNets] {
         set rule [$net getNonDefaultRule]

@@ -253,13 +253,22 @@ module pe_gen (
   assign writeback_only = ~grant_register & grant_writeback;
   assign write_data_next = (table_write_data & {64{grant_register}}) | (head_state & {64{writeback_only}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The SRAM input flops take a reset that asserts at an edge, so a core reset never changes a
+  // macro input between edges and a write in flight is done whole.
+  logic mem_rst_n;
+
+  mem_reset u_mem_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .mem_rst_n (mem_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
       sram_enable     <= 1'b0;
       sram_write      <= 1'b0;
       sram_address    <= '0;
       sram_write_data <= '0;
-      access_op       <= OP_NONE;
     end else begin
       sram_enable <= grant_register | grant_writeback | grant_config | grant_state;
       if (grant_register | grant_writeback) begin
@@ -268,22 +277,32 @@ module pe_gen (
       if (grant_register) begin
         sram_write   <= table_write;
         sram_address <= table_address;
-        access_op    <= table_write ? OP_REG_WRITE : OP_REG_READ;
       end else if (grant_writeback) begin
         sram_write   <= 1'b1;
         sram_address <= {head_stream, 2'd1};
-        access_op    <= OP_WRITEBACK;
       end else if (grant_config) begin
         sram_write   <= 1'b0;
         sram_address <= {(prep_phase == PREP_IDLE) ? pick_stream : prep_stream, 2'd0};
-        access_op    <= OP_CONFIG;
       end else if (grant_state) begin
         sram_write   <= 1'b0;
         sram_address <= {prep_stream, 2'd1};
-        access_op    <= OP_STATE;
-      end else begin
-        access_op <= OP_NONE;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_op <= OP_NONE;
+    end else if (grant_register) begin
+      access_op <= table_write ? OP_REG_WRITE : OP_REG_READ;
+    end else if (grant_writeback) begin
+      access_op <= OP_WRITEBACK;
+    end else if (grant_config) begin
+      access_op <= OP_CONFIG;
+    end else if (grant_state) begin
+      access_op <= OP_STATE;
+    end else begin
+      access_op <= OP_NONE;
     end
   end
 
@@ -636,7 +655,12 @@ module pe_gen (
 
   assign emit_push = emit_valid & push_ready & ~gen_abort;
   assign emit_done = emit_push & (index0 >= emit_last_before);
-  assign emit_fill = emit_done & (index0 == last_index) & ~marker0 & next_available;
+  // A next packet with its disconnect at character 0 is left out of the fill, so that its marker
+  // goes out alone in the next push.
+  logic next_marker0;
+
+  assign next_marker0 = next_packet.disconnect & (next_packet.disconnect_index == '0);
+  assign emit_fill = emit_done & (index0 == last_index) & ~marker0 & next_available & ~next_marker0;
   assign emit_load = ~gen_abort & ((emit_done & ~marker0 & next_available) | (~emit_valid & (next_hold | staged_valid)));
   assign emit_start_fill = emit_fill;
   assign stage_to_emit = emit_load & ~next_duplicate & ~next_hold;

@@ -136,8 +136,18 @@ module pe_order (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The SRAM input flops take a reset that asserts at an edge, so a core reset never changes a
+  // macro input between edges and a write in flight is done whole.
+  logic mem_rst_n;
+
+  mem_reset u_mem_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .mem_rst_n (mem_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
       sram_enable     <= 1'b0;
       sram_write      <= 1'b0;
       sram_address    <= '0;

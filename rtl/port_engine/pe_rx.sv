@@ -193,7 +193,8 @@ module pe_rx (
   end
 
   // TIME-CODES
-  // A second code in one word is held for one cycle; a third within two words is dropped.
+  // One code goes out a cycle, in order. A code that finds its cycle taken waits a cycle in the
+  // hold register, and one that finds the hold register taken too is dropped.
   logic [1:0] time_seen;
   logic       time_held;
   logic [5:0] time_held_value;

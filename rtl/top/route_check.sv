@@ -113,10 +113,6 @@ module route_check (
       last_port     <= 2'h0;
       table_pending <= 1'b0;
       route_credit  <= 4'h0;
-      sram_enable   <= 1'b0;
-      sram_write    <= 1'b0;
-      sram_address  <= 8'h0;
-      sram_wdata    <= 32'h0;
       access_lookup <= 1'b0;
       access_table  <= 1'b0;
       access_port   <= 2'h0;
@@ -131,13 +127,33 @@ module route_check (
       end else if (table_issue) begin
         table_pending <= 1'b0;
       end
-      sram_enable   <= lookup || table_issue;
-      sram_write    <= table_issue && table_write;
-      sram_address  <= lookup ? queue[lookup_port][read_pointer[lookup_port][1:0]] : table_index;
-      sram_wdata    <= table_wdata;
       access_lookup <= lookup;
       access_table  <= table_issue;
       access_port   <= lookup_port;
+    end
+  end
+
+  // The SRAM input flops take a reset that asserts at an edge, so a core reset never changes a
+  // macro input between edges and a write in flight is done whole.
+  logic mem_rst_n;
+
+  mem_reset u_mem_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .mem_rst_n (mem_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
+      sram_enable  <= 1'b0;
+      sram_write   <= 1'b0;
+      sram_address <= 8'h0;
+      sram_wdata   <= 32'h0;
+    end else begin
+      sram_enable  <= lookup || table_issue;
+      sram_write   <= table_issue && table_write;
+      sram_address <= lookup ? queue[lookup_port][read_pointer[lookup_port][1:0]] : table_index;
+      sram_wdata   <= table_wdata;
     end
   end
 

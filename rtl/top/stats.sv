@@ -136,16 +136,11 @@ module stats (
       register_write    <= 1'b0;
       ack               <= 1'b0;
       value             <= 64'h0;
-      sram_enable       <= 1'b0;
-      sram_write        <= 1'b0;
-      sram_address      <= 8'h0;
     end else begin
       phase       <= phase + 2'd1;
       sum_cycle   <= !sum_cycle;
       read_due    <= !read_due;
       ack         <= 1'b0;
-      sram_enable <= 1'b0;
-      sram_write  <= 1'b0;
       if (request) begin
         pending_read    <= !clear;
         pending_clear   <= clear;
@@ -158,16 +153,9 @@ module stats (
         2'd0: begin
           if (clearing) begin
             clear_address <= clear_address + 8'd1;
-            sram_enable   <= 1'b1;
-            sram_write    <= 1'b1;
-            sram_address  <= clear_address;
             if (clear_address == 8'hFF) begin
               clearing <= 1'b0;
             end
-          end else if (sweep_due) begin
-            sram_enable  <= 1'b1;
-            sram_write   <= 1'b1;
-            sram_address <= sweep_write_index;
           end
         end
         2'd1: begin
@@ -179,27 +167,16 @@ module stats (
           end else if (start_read) begin
             pending_read  <= 1'b0;
             register_read <= 1'b1;
-            sram_enable   <= 1'b1;
-            sram_address  <= register_index;
           end
         end
         2'd2: begin
           if (clearing) begin
             clear_address <= clear_address + 8'd1;
-            sram_enable   <= 1'b1;
-            sram_write    <= 1'b1;
-            sram_address  <= clear_address;
           end else if (register_write) begin
             register_write <= 1'b0;
-            sram_enable    <= 1'b1;
-            sram_write     <= 1'b1;
-            sram_address   <= register_index;
           end else if (start_clear) begin
             pending_clear <= 1'b0;
             ack           <= 1'b1;
-            sram_enable   <= 1'b1;
-            sram_write    <= 1'b1;
-            sram_address  <= register_index;
           end
         end
         default: begin
@@ -210,6 +187,58 @@ module stats (
           end else begin
             sweep_index  <= sweep_next;
             sweep_active <= !(register_busy && (register_index == sweep_next));
+          end
+        end
+      endcase
+    end
+  end
+
+  // SRAM INPUTS
+  // The SRAM input flops take a reset that asserts at an edge, so a core reset never changes a
+  // macro input between edges and a write in flight is done whole.
+  logic mem_rst_n;
+
+  mem_reset u_mem_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .mem_rst_n (mem_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
+      sram_enable  <= 1'b0;
+      sram_write   <= 1'b0;
+      sram_address <= 8'h0;
+    end else begin
+      sram_enable <= 1'b0;
+      sram_write  <= 1'b0;
+      case (phase)
+        2'd0: begin
+          if (clearing) begin
+            sram_enable  <= 1'b1;
+            sram_write   <= 1'b1;
+            sram_address <= clear_address;
+          end else if (sweep_due) begin
+            sram_enable  <= 1'b1;
+            sram_write   <= 1'b1;
+            sram_address <= sweep_write_index;
+          end
+        end
+        2'd1: begin
+          if (!register_read && start_read) begin
+            sram_enable  <= 1'b1;
+            sram_address <= register_index;
+          end
+        end
+        2'd2: begin
+          if (clearing || register_write || start_clear) begin
+            sram_enable  <= 1'b1;
+            sram_write   <= 1'b1;
+            sram_address <= clearing ? clear_address : register_index;
+          end
+        end
+        default: begin
+          if (!clearing) begin
             sram_enable  <= !(register_busy && (register_index == sweep_next));
             sram_address <= sweep_next;
           end
@@ -223,8 +252,8 @@ module stats (
   // a clear, and held until the write slot.
   assign load_wdata = phase[0] ? ((phase[1] && sweep_active) || (!phase[1] && register_read)) : (clearing || start_clear);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
       sram_wdata <= 64'h0;
     end else if (load_wdata) begin
       sram_wdata <= sum & {64{sum_cycle}};

@@ -9,7 +9,7 @@ mkdir -p "$out"
 DATABASE=$build/port_engine/final.odb OUTPUT=$out/no_rule.odb \
     openroad -no_init -no_splash -exit -threads 1 tests/cases/trunks/no_rule.tcl > "$out/no_rule.build.log" 2>&1 || {
     echo "could not build the bad database no_rule"; exit 1; }
-DATABASE=$out/no_rule.odb \
+LEVEL=port_engine DATABASE=$out/no_rule.odb \
     openroad -no_init -no_splash -exit -threads 1 scripts/check_trunks.tcl > "$out/no_rule.log" 2>&1
 status=$?
 grep "^FAIL" "$out/no_rule.log"
