@@ -215,7 +215,8 @@ A disconnect starts when one of these happens while the link is running:
 - software clears ``PE_CTRL.LINK_EN``.
 
 We count the disconnect from cycle D, the first cycle in which it shows on the transmit pins. For
-an event on the receive pins in cycle e, D = e + 3. For a write that clears ``LINK_EN``, D is the
+an event on the receive pins in cycle e, D = e + 3. For a transmit credit error, D is the cycle
+after the FCT is taken. For a write that clears ``LINK_EN``, D is the
 cycle after ``cfg_ack``. An injected disconnect is timed under Injection rules.
 
 .. list-table::
@@ -338,7 +339,7 @@ Each port engine sends from its own 64 streams. The scheduler visits the enabled
 robin and picks a stream only when at least GAP cycles have passed since it picked that stream's
 previous packet, with GAP taken from the previous packet's CONFIG. A packet also needs a free
 in-flight tag. Tags are handed out in the order of a walker that visits every tag in turn, and
-the next free tag that it finds is allocated. With ``PE_CTRL.BUDGET_EN`` set, a packet starts
+the next free tag that it finds is reserved for the next packet that starts. With ``PE_CTRL.BUDGET_EN`` set, a packet starts
 only while ``PE_BUDGET`` is not zero, and each start lowers it by one. Duplicate copies and
 released reorder packets do not lower it again.
 
@@ -388,15 +389,15 @@ wraps at 2^32.
      - The packet is held and sent after the next packet that the port generates (see below)
    * - 5
      - disconnect
-     - A disconnect is placed at character ``min(PARAM, E + 1)`` of the packet, where E is the index of its end marker and the path byte is character 0
+     - A disconnect is placed at character ``min(PARAM, E + 1)`` of the packet, where E is the index of its end marker and the path byte is character 0. A disconnect placed at character 0 abandons its packet: nothing of it is sent, its entry times out as injected, and the stream's next packet carries its sequence number
 
 A reorder packet enters the hold only after every earlier packet of its stream has sent its header
 whole. Its STATE write-back and its in-flight entry are written when it is held, so its entry ages
 from then on. It waits for the next packet for as long as it takes. The packet that releases it
 gets the injected flag, and action 4 in its entry if it has no action of its own. A reorder that
 fires while a packet waits in the hold for its releasing packet is sent in order, with the flag.
-Once the releasing packet is chosen, the hold is free again, even before the held packet's header
-has left.
+The hold is free again once the held packet starts, right after its releasing packet, and a
+reorder that fires before then is sent in order, with the flag.
 
 An injected disconnect fires when its place reaches the head of the transmitter's queue, without
 waiting for the words before it to move, so a word that has not moved by cycle D - 1 is
@@ -461,8 +462,10 @@ Time-codes
 
 One port engine, the time master (``TC_CTRL.MASTER``), sends time-codes. On each tick the time
 value rises by one modulo 64, and ``tc_time``, ``tc_valid`` and the master's ``tc_send`` show it
-in the same cycle. The master's transmitter sends the code in its next slot. The router forwards
-each new code once to every other port.
+in the same cycle. The master offers the code on its transmit pins 3 cycles after ``tc_send`` (``tc_valid`` at the
+top), or later while the link is down or its output register is not free. The router forwards
+each new code once to every other port. The time value and ``tc_time`` are 0 after a core reset,
+so the first code is 1.
 
 With ``TC_CTRL.SOURCE`` at 0 the internal timer ticks every ``max(TC_PERIOD, 64)`` cycles. It is
 held at 0 while ``EN`` is 0 or ``SOURCE`` is 1. With ``SOURCE`` at 1 a rising level on
@@ -470,9 +473,9 @@ held at 0 while ``EN`` is 0 or ``SOURCE`` is 1. With ``SOURCE`` at 1 a rising le
 at 1. A tick while ``TC_CTRL.EN`` is 0 is ignored. A code that the transmitter still owes survives a
 quiet and goes out after the restart. A new ``tc_send`` replaces a code still owed.
 
-A code on a port's receive pins in cycle c reaches the checker (``tc_recv``) in cycle c + 3.
-A receiver reports two time-codes in one word on consecutive cycles, and drops a third within two
-consecutive words. Every port other than the master must receive each code exactly once, with
+A receiver reports one time-code a cycle, in order. A code on its receive pins in cycle c reaches
+the checker (``tc_recv``) in cycle c + 3, or in c + 4 when an earlier code takes c + 3, and is
+dropped when c + 4 is taken too. Every port other than the master must receive each code exactly once, with
 ``tc_recv`` at most ``TC_BOUND`` cycles after the ``tc_valid`` cycle. The master must never
 receive one. These raise the port's time-code error:
 
@@ -490,7 +493,8 @@ The AXI4-Lite port decodes 16 bits of byte address and ignores address bits 1:0 
 Every register is 32 bits wide and only whole words are written: a write with ``wstrb`` other
 than 0xF changes nothing and answers SLVERR. Reads ignore ``wstrb``. An unmapped address answers
 DECERR ahead of any other check, then a partial write answers SLVERR, then an access to core
-registers during a core reset answers SLVERR (see Resets). ``s_axi_awready`` and
+registers during a core reset answers SLVERR (see Resets). Bits outside a register's fields read 0
+and ignore writes, except in ROUTE_DATA. ``s_axi_awready`` and
 ``s_axi_wready`` rise together, once both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. Writes
 to read-only registers are ignored and answer OKAY.
 
@@ -786,7 +790,7 @@ Each port has 64 counters of 64 bits, at index 64 x port + counter. Counters 24 
      - Time-codes in words that moved
    * - 20
      - TC_RECEIVED
-     - Time-codes received outside quiet
+     - Time-codes reported on ``tc_recv``
    * - 21
      - ROUTE_ERRORS
      - Route errors on this port
@@ -833,7 +837,7 @@ Where requests meet
    * - STAT_LO read or STAT_CLEAR against events and the sweep
      - As given under Statistics counters, whatever the sweep is doing
    * - Time-code tick while a previous code is still owed
-     - The new code is sent. The old one is then owed no longer, and a port that never received it raises its time-code error
+     - The new code is sent, and the old one is owed no longer. A port that still owes it raises its time-code error. A code past TC_BOUND is owed no longer and raises no second error
    * - Rules that fire together
      - The lowest-numbered acts and all count
    * - RULE_MATCH(r) write in the cycle that rule r is tested
@@ -978,7 +982,7 @@ of 6.2 ns.
    * - ``route_valid``, ``route_stream``
      - out
      - 1, 8
-     - Route lookup request for an arrival's global stream
+     - Route lookup request for an arrival's global stream, in the cycle of the arrival's ``cpl_out_valid``
    * - ``route_credit``
      - in
      - 1
@@ -998,7 +1002,7 @@ of 6.2 ns.
    * - ``tc_recv``, ``tc_recv_value``
      - out
      - 1, 6
-     - A time-code was received outside quiet, 3 cycles after it was on the receive pins
+     - A time-code was received outside quiet, 3 or 4 cycles after it was on the receive pins (see Time-codes)
    * - ``irq``
      - out
      - 1

@@ -585,7 +585,24 @@ own (two flops with asynchronous assertion, bypassed by ``test_mode``), whose
 output drives every partition flop. In run trial-1 the partition reset pin
 drove about 7,000 flops directly and missed recovery by 2.6 ns.
 
-The partitions therefore leave reset 2 cycles after the top's own logic.
+The flops that drive an SRAM's inputs are the exception. They take a
+synchronous reset from ``mem_reset``, which samples the core reset in two
+flops and releases with it, so that no macro input changes between rising
+edges of ``clk``. An asynchronous clear in the cycle before an access would
+reach the enable, address and data flops at different times, and the macro
+could then write a cleared address (stream 0's CONFIG word) or a partly
+cleared word, or take the in-flight table's valid-bit clear as a
+whole-word write of zeros. An access already in the input flops when the
+reset asserts is done whole. Until the synchronous reset takes them,
+two edges later, the flops load what the logic in reset asks for: reads,
+or the first writes of the clear sweeps, which write what the sweeps write
+anyway. The next access is still computed from logic that the reset
+clears asynchronously, so a reset that reaches that logic less than its
+settling time before an edge can leave a mixed access in the input flops
+for the macro's next edge. Zero-delay simulation cannot show that window,
+and no check of ours bounds it.
+
+The partitions leave reset 2 cycles after the top's own logic.
 Nothing across the boundary depends on those cycles. Completion and route
 credits start full on both sides, no event comes before link start, and
 ``top_regs`` issues its first ``cfg_req`` at least 5 cycles after its release.
@@ -650,8 +667,11 @@ the RTL's rule. The models have not been rerun with these rules.
   scan. In the same way the RTL always abandons the second copy of a duplicate at a disconnect
   and leaves its entry to the timeout scan, where the model withdraws the copy from the count.
 - Tag allocation. The model allocates from a FIFO free list. The RTL allocates the next free tag
-  in the order of a walker that visits every tag in turn. A tag is then allocated at most once per
-  walker round, and a round takes at least 1,024 cycles. A stale completion exists only after a
+  in the order of a walker that visits every tag in turn. The walker reserves at most one free tag
+  at a time and holds it for the next packet, so the first packet after a core reset takes tag 0.
+  It reserves a tag at most once per round, and a round takes at least 1,024 cycles, so two
+  packets can take one tag less than a round apart, with successive generations, but a third
+  takes it more than a round after the first. A stale completion exists only after a
   timeout, so it can meet its tag's generation again only when it stays in the network for more
   than ``PE_TIMEOUT`` + 3,072 cycles after its entry was written. Ownership holds within that bound, and a match also needs
   the stream and the sequence number. The model's argument from packet counts (four reuses need
