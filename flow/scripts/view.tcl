@@ -113,9 +113,14 @@ set clock_max [clock_driver max]
 # scan shift opens the clock gates and bypasses the reset synchronizers
 # (rst_n and scan_in read up to 2.9 ns optimistic in shift at the top with
 # a functional view, signoff-6). Each arc keeps its more pessimistic value.
+# The driver's arrival at the first cell is taken in the functional mode
+# and kept for scan shift. In shift, reading it on the hold path from
+# rst_n through the bypassed reset synchronizer stopped OpenROAD with a
+# segmentation fault (signoff-8).
 set values {}
 set early {}
 set late {}
+set drivers {}
 foreach test {0 1} {
     set_case_analysis $test [get_ports {test_mode scan_en}]
     foreach port $data_inputs {
@@ -129,8 +134,11 @@ foreach test {0 1} {
                     if {$check eq "setup"} {
                         set value [expr {$data - ($latency - $clock_min) + $library}]
                     } else {
-                        set first [lindex [[$end path] pins] end-1]
-                        set driver [get_property $first arrival_min_$rf]
+                        if {![dict exists $drivers $name $rf]} {
+                            set first [lindex [[$end path] pins] end-1]
+                            dict set drivers $name $rf [get_property $first arrival_min_$rf]
+                        }
+                        set driver [dict get $drivers $name $rf]
                         set value [expr {($latency - $clock_max) - ($data - $driver) + $library}]
                     }
                     set factor [dict get $factors cell_check,[expr {$check eq "setup" ? "late" : "early"}]]
