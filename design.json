@@ -69,11 +69,11 @@
       "+test=workload",
       "+test=link_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=inject",
-      "+test=disconnect",
+      "+test=disconnect,disconnect_zero",
       "+test=stats",
       "+test=timecode",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_axi,reset_race",
       "+test=registers",
       "+test=models",
       "+test=random +seed=1",

@@ -5,7 +5,7 @@ FINAL_DIR_ntg_top ?= $(CHECKS_BUILD)/ntg_top
 SIGNOFF_RUN_port_engine ?= $(CHECKS_BUILD)/signoff/port_engine
 SIGNOFF_RUN_ntg_top ?= $(CHECKS_BUILD)/signoff/ntg_top
 
-.PHONY: four-state four-state-test scan-shift scan-shift-test
+.PHONY: four-state four-state-test scan-shift scan-shift-test sram-edges sram-edges-test
 
 # FOUR-STATE SIMULATION
 four-state:
@@ -14,6 +14,17 @@ four-state:
 # The check must fail on an RTL copy whose transmit credit has no reset.
 four-state-test:
 	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh tests/cases/four_state/run.sh
+
+# SRAM INPUT EDGES
+# The top-level testbench with a checker bound to every SRAM macro. Sign-off
+# refuses a bench file that binds into the design, so the check runs here.
+sram-edges:
+	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh scripts/sram_edges.sh
+
+# The check must fail on an RTL copy whose route table inputs are cleared by
+# the asynchronous core reset.
+sram-edges-test:
+	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh tests/cases/sram_edges/run.sh
 
 # SCAN SHIFT
 # The top's run reads the partition's netlist and chain map, so the levels

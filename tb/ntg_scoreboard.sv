@@ -147,6 +147,7 @@ module ntg_scoreboard
   int          rule_param[4][NUM_RULES];
   int          rule_count[4][NUM_RULES];
   longint      rule_fired[4][NUM_RULES];
+  longint      rule_fired_spread[4][NUM_RULES]; // firings that rest on the stream of an unseen packet
   logic [15:0] rule_lfsr[4];
 
   // Error status: bits that must be set and bits that may be set
@@ -485,7 +486,17 @@ module ntg_scoreboard
     return 1;
   endfunction
 
+  // STATE before the last header, whose write-back a core reset may catch in flight
+  logic [15:0] previous_seq[4][64];
+  logic [15:0] previous_seed[4][64];
+  logic [31:0] previous_sent[4][64];
+  bit          previous_known[4][64];
+
   function automatic void advance_state(int p, logic [5:0] s);
+    previous_seq[p][s] = state_seq[p][s];
+    previous_seed[p][s] = state_seed[p][s];
+    previous_sent[p][s] = state_sent[p][s];
+    previous_known[p][s] = 1;
     state_seq[p][s] = state_seq[p][s] + 16'd1;
     state_seed[p][s] = lfsr_next(state_seed[p][s]);
     state_sent[p][s] = state_sent[p][s] + 32'd1;
@@ -516,6 +527,7 @@ module ntg_scoreboard
   logic [9:0]  walker_last[4];
   bit          gen_known[4][1024];
   logic [1:0]  gen_last[4][1024];
+  int          gen_resets[4][1024];     // core resets in generation since the tag was last seen
   longint      freed_cycle[4][1024];
 
   function automatic void record_entry(int p, logic [7:0] header[9], int copies, bit injected, bit free_outcome,
@@ -524,10 +536,12 @@ module ntg_scoreboard
     logic [1:0] gen = header[5][7:6];
 
     // Tags come from a walker that takes the next free tag, and each allocation raises the generation
-    if (gen_known[p][tag] && gen != gen_last[p][tag] + 2'd1)
-      fail($sformatf("port %0d tag %0d: generation %0d after %0d", p, tag, gen, gen_last[p][tag]));
+    if (gen_known[p][tag] && 2'(gen - gen_last[p][tag] - 2'd1) > 2'(gen_resets[p][tag]))
+      fail($sformatf("port %0d tag %0d: generation %0d after %0d, with %0d core resets between", p, tag, gen,
+                     gen_last[p][tag], gen_resets[p][tag]));
     gen_known[p][tag] = 1;
     gen_last[p][tag] = gen;
+    gen_resets[p][tag] = 0;
     // The walker runs on its own, so tags only have to come in its circular order
     if (walker_known[p] && tag == walker_last[p])
       fail($sformatf("port %0d allocated tag %0d twice in a row", p, tag));
@@ -758,7 +772,7 @@ module ntg_scoreboard
   bit          header_end_withdrawn[4]; // the withdrawn word carried header character 8
 
   // The port's packet stopped at a disconnect
-  function automatic void tx_cut(int p);
+  function automatic void tx_cut(int p, bit explained);
     tx_packet_t pkt = tx_packet[p];
     int param;
     int action;
@@ -775,6 +789,8 @@ module ntg_scoreboard
     if (!pkt.active) begin
       if (start_withdrawn[p])
         abandon_unseen(p);
+      else if (!explained)
+        tx_unseen_disconnect(p);
       start_withdrawn[p] = 0;
       return;
     end
@@ -844,6 +860,80 @@ module ntg_scoreboard
     for (int t = 0; t < 1024; t++)
       gen_known[p][t] = 0;
     phantom_injected[p].push_back(!abandon_allowed[p]);
+    inflight_lo[p]++;
+    inflight_hi[p]++;
+  endfunction
+
+  // A disconnect between packets with no other cause: a disconnect rule with PARAM 0 fired on a
+  // packet of which nothing went out. The lane does not show that packet's stream, so every
+  // active stream on which the rules give this action is a candidate. Their match counts must
+  // agree, and firings that differ between them are kept as a range.
+  int unsigned unseen_disconnects[4];
+
+  function automatic void tx_unseen_disconnect(int p);
+    rule_snapshot_t saved = take_snapshot(p);
+    rule_snapshot_t chosen;
+    rule_snapshot_t result;
+    longint low[NUM_RULES];
+    longint high[NUM_RULES];
+    int candidates = 0;
+    bit counts_differ = 0;
+    int action;
+    int param;
+
+    for (int s = 0; s < 64; s++) begin
+      if (!stream_active(p, s))
+        continue;
+      action = evaluate_rules(p, 6'(s), param);
+      result = take_snapshot(p);
+      restore_snapshot(p, saved);
+      if (action != ACT_DISCONNECT || param != 0)
+        continue;
+      if (candidates == 0) begin
+        chosen = result;
+        for (int r = 0; r < NUM_RULES; r++) begin
+          low[r] = result.rule_fired[r];
+          high[r] = result.rule_fired[r];
+        end
+      end else begin
+        for (int r = 0; r < NUM_RULES; r++) begin
+          if (result.rule_count[r] != chosen.rule_count[r])
+            counts_differ = 1;
+          if (result.rule_fired[r] < low[r])
+            low[r] = result.rule_fired[r];
+          if (result.rule_fired[r] > high[r])
+            high[r] = result.rule_fired[r];
+        end
+      end
+      candidates++;
+    end
+    if (candidates == 0) begin
+      fail($sformatf("port %0d disconnected between packets with no cause", p));
+      return;
+    end
+    if (counts_differ)
+      fail($sformatf("bench: port %0d disconnected at character 0 of an unseen packet, and the rules' match counts depend on its stream",
+                     p));
+
+    restore_snapshot(p, chosen);
+    for (int r = 0; r < NUM_RULES; r++) begin
+      rule_fired[p][r] = low[r];
+      rule_fired_spread[p][r] += high[r] - low[r];
+    end
+    unseen_disconnects[p]++;
+    if (pe_ctrl[p][1]) begin
+      generated[p]++;
+      if (generated[p] > budget_written[p])
+        fail($sformatf("port %0d started packet %0d with a budget of %0d", p, generated[p], budget_written[p]));
+    end
+
+    // Its entry was written unseen and times out as injected
+    phantom_sent[p].push_back(cycle);
+    phantom_injected[p].push_back(1);
+    allocated[p]++;
+    walker_known[p] = 0;
+    for (int t = 0; t < 1024; t++)
+      gen_known[p][t] = 0;
     inflight_lo[p]++;
     inflight_hi[p]++;
   endfunction
@@ -1152,6 +1242,7 @@ module ntg_scoreboard
   endfunction
 
   function automatic void port_disconnect(int p, longint d);
+    bit explained = disc_due[p] || release_disc[p] || expect_d_valid[p] || abandon_allowed[p];
     disc_due[p] = 0;
     if (disc_active[p] && d <= disc_event[p] + 64)
       return;
@@ -1185,7 +1276,7 @@ module ntg_scoreboard
     token_wait[p] = 0;
     generation_waiting[p] = 0;
 
-    tx_cut(p);
+    tx_cut(p, explained);
     abandon_allowed[p] = 0;
     if (rx_packet[p].active)
       rx_finish(p, 0, 1);
@@ -1443,6 +1534,7 @@ module ntg_scoreboard
               rule_n[p][r] = data[31:16];
               rule_count[p][r] = 0;
               rule_fired[p][r] = 0;
+              rule_fired_spread[p][r] = 0;
             end
             4'h4: begin
               rule_action[p][r] = data[2:0];
@@ -1496,14 +1588,13 @@ module ntg_scoreboard
       rule_lfsr[p] = 16'hFFFF;
 
       // Tags keep their generations over a core reset. A packet in preparation at the reset
-      // may have taken a tag unseen, shortly after the last one seen, and the same tag can be
-      // taken unseen at several resets in a row, so the generations of those tags are unknown.
+      // may have taken a tag unseen, and since the walker runs on its own that can be any tag,
+      // but a tag only once at one reset. Its next allocation may then be one generation further
+      // for each such reset, and after three nothing is known.
       if (pe_ctrl[p][0] && (!pe_ctrl[p][1] || generated[p] < budget_written[p])) begin
-        if (walker_known[p]) begin
-          for (int k = 1; k <= 32; k++)
-            gen_known[p][(int'(walker_last[p]) + k) % 1024] = 0;
-        end else begin
-          for (int t = 0; t < 1024; t++)
+        for (int t = 0; t < 1024; t++) begin
+          gen_resets[p][t]++;
+          if (gen_resets[p][t] > 2)
             gen_known[p][t] = 0;
         end
       end
@@ -1535,6 +1626,7 @@ module ntg_scoreboard
         rule_n[p][r] = 0;
         rule_count[p][r] = 0;
         rule_fired[p][r] = 0;
+        rule_fired_spread[p][r] = 0;
       end
       for (int t = 0; t < 1024; t++) begin
         entry_valid[p][t] = 0;
@@ -1609,6 +1701,7 @@ module ntg_scoreboard
     state_known[p][s] = 1;
     pending_valid[p][s] = 0;
     alternate_valid[p][s] = 0;
+    previous_known[p][s] = 0;
   endfunction
 
   // QUERIES FOR THE TESTS

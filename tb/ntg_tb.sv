@@ -324,6 +324,7 @@ module ntg_tb;
   int      seed = 1;
   int unsigned bench_errors;
   longint  watchdog_cycles = 400000;
+  longint  watchdog_base;               // cycle at which the current test started
   bit      show_counters;               // +show_counters prints every nonzero counter at the end
 
   function automatic void fail(string message);
@@ -343,7 +344,7 @@ module ntg_tb;
   // Watchdog
   initial begin
     @(posedge clk);
-    wait (u_sb.cycle >= watchdog_cycles);
+    wait (u_sb.cycle >= watchdog_base + watchdog_cycles);
     $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);
     $finish(0);
   end
@@ -675,8 +676,9 @@ module ntg_tb;
       for (int r = 0; r < NUM_RULES; r++) begin
         if (u_sb.rule_mode[p][r] == MODE_NTH || u_sb.rule_mode[p][r] == MODE_PROB) begin
           pe_read(p, P_RULE_BASE + 12'(16 * r) + 12'h8, value);
-          if (value != 32'(u_sb.rule_fired[p][r]))
-            fail($sformatf("port %0d RULE_FIRED(%0d) reads %0d, expected %0d", p, r, value, u_sb.rule_fired[p][r]));
+          if (value < 32'(u_sb.rule_fired[p][r]) || value > 32'(u_sb.rule_fired[p][r] + u_sb.rule_fired_spread[p][r]))
+            fail($sformatf("port %0d RULE_FIRED(%0d) reads %0d, expected %0d to %0d", p, r, value, u_sb.rule_fired[p][r],
+                           u_sb.rule_fired[p][r] + u_sb.rule_fired_spread[p][r]));
         end
       end
       if (u_sb.pe_ctrl[p][1]) begin
@@ -712,17 +714,18 @@ module ntg_tb;
 
   task automatic end_run();
     int total;
-    total = bench_errors + u_sb.errors + u_router.errors + u_axi.errors + u_axi.hung;
+    total = bench_errors + u_sb.errors + u_router.errors + u_axi.errors + u_axi.hung + sram_edge_errors;
     $display("test %s: %0d cycles, %0d scoreboard checks, %0d AXI writes, %0d AXI reads", test_name,
              now(), u_sb.checks, u_axi.write_count, u_axi.read_count);
     for (int p = 0; p < 4; p++)
       $display("  port %0d: %0d packets out, %0d in, %0d disconnects seen by the router", p,
                end_times[p].size(), u_router.packets_out[p], u_router.disconnects_seen[p]);
+    $display("  %0d SRAM macros checked, %0d input changes between clock edges", sram_changes.size(), sram_edge_errors);
     if (total == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d errors (bench %0d, scoreboard %0d, router %0d, AXI %0d)", total, bench_errors,
-               u_sb.errors, u_router.errors, u_axi.errors + u_axi.hung);
+      $display("BENCH FAIL %0d errors (bench %0d, scoreboard %0d, router %0d, AXI %0d, SRAM edges %0d)", total,
+               bench_errors, u_sb.errors, u_router.errors, u_axi.errors + u_axi.hung, sram_edge_errors);
     $finish(0);
   endtask
 
@@ -2859,8 +2862,441 @@ module ntg_tb;
     finish_run();
   endtask
 
+  // DISCONNECT RULE AT CHARACTER 0
+  // Rule 3 of port 0 disconnects every second packet of streams 0 and 2 at character 0, so
+  // nothing of a fired packet may reach the lane. The packet is abandoned, its entry times out
+  // as injected, and its stream's next packet takes its sequence number. With streams 0 to 2 in
+  // round robin every stream 2 packet is a second match, so stream 0 is then switched off and
+  // every second stream 2 packet fires, which shows the number passed on. The lane cannot show
+  // the stream of a packet that never started, so rules 4 and 5 only count the packets of streams
+  // 2 and 0. RULE_FIRED less the packets seen then gives the fired packets of each stream, and at
+  // least (stream 2 fired + DISC right after an end marker - all fired) of the DISC words right
+  // after an end marker cut a stream 2 packet.
+  localparam int ZERO_CYCLES = 3000;
+  localparam int ZERO_ALONE_CYCLES = 1500;  // without stream 0
+  localparam int ZERO_CASES = 3;        // stream 2 packets cut right after an end marker, at least
+  // A fired packet spliced onto the next one only behind a packet of odd length, so stream 1,
+  // which runs ahead of stream 2, has one.
+  localparam int ZERO_LENGTH[2] = '{28, 13};
+
+  bit          zero_watch;
+  logic [8:0]  zero_chars[$];           // characters of the packet on lane 0, path byte first
+  longint      zero_cycle;
+  longint      zero_end_cycle;          // last word on lane 0 that carried an end marker
+  bit          zero_end_alone;          // nothing but NULL after that end marker
+  int          zero_disc_total;
+  int          zero_disc_after_end;
+  int          zero_disc_later;
+  int          zero_seen[3];            // whole packets of streams 0 to 2
+  bit          zero_seq_known[3];
+  logic [15:0] zero_seq_next[3];
+
+  function automatic string zero_dump(logic [8:0] chars[$]);
+    string text = "";
+    for (int i = 0; i < chars.size() && i < 12; i++)
+      text = {text, chars[i][8] ? $sformatf(" <%02h>", chars[i][7:0]) : $sformatf(" %02h", chars[i][7:0])};
+    if (chars.size() > 12)
+      text = {text, " ..."};
+    return text;
+  endfunction
+
+  // A whole packet must be one of the three streams' own, header and payload from one seed
+  function automatic void zero_packet(logic [8:0] marker);
+    logic [8:0] chars[$] = zero_chars;
+    int s;
+    int length;
+    logic [15:0] seq;
+    logic [15:0] seed_value;
+    bit good;
+
+    zero_chars.delete();
+    good = chars.size() >= 9 && chars[1][7:6] == 2'd0 && chars[1][5:0] <= 6'd2;
+    s = good ? int'(chars[1][5:0]) : 0;
+    if (good) begin
+      seq = {chars[3][7:0], chars[4][7:0]};
+      seed_value = {chars[7][7:0], chars[8][7:0]};
+      length = chars[2][5:0];
+      good = chars[0] == {1'b0, 8'(s + 1)} && chars[2][7:6] == 2'b00 && marker == C_EOP
+             && length == ((s == 2) ? int'(seed_value[5:0]) : ZERO_LENGTH[s]) && chars.size() == 9 + length;
+      for (int i = 0; good && i < length; i++)
+        good = chars[9 + i] == {1'b0, payload_byte(seed_value, i)};
+    end
+    if (!good) begin
+      fail($sformatf("disconnect at character 0: port 0 sent %0d characters and %s that are no packet of its streams (a spliced packet):%s",
+                     chars.size(), (marker == C_EOP) ? "EOP" : "EEP", zero_dump(chars)));
+      return;
+    end
+    if (zero_seq_known[s] && seq != zero_seq_next[s])
+      fail($sformatf("disconnect at character 0: stream %0d sent sequence 0x%04h, its previous packet gives 0x%04h", s, seq,
+                     zero_seq_next[s]));
+    zero_seq_known[s] = 1;
+    zero_seq_next[s] = seq + 16'd1;
+    zero_seen[s]++;
+  endfunction
+
+  always @(posedge clk) begin
+    zero_cycle++;
+    if (zero_watch && rst_n) begin
+      logic [8:0] c[2];
+      c[0] = {tx_ctrl[0][0], tx_data[0][7:0]};
+      c[1] = {tx_ctrl[0][1], tx_data[0][15:8]};
+
+      // A DISC word shows the disconnect whether or not it moves
+      if (tx_valid[0] && c[0] == C_DISC) begin
+        zero_disc_total++;
+        if (zero_chars.size() != 0) begin
+          fail($sformatf("disconnect at character 0: port 0 sent %0d characters of a packet before its DISC:%s",
+                         zero_chars.size(), zero_dump(zero_chars)));
+          zero_chars.delete();
+        end
+        if (zero_cycle == zero_end_cycle + 1 && zero_end_alone)
+          zero_disc_after_end++;
+        else
+          zero_disc_later++;
+      end else if (tx_valid[0] && tx_ready[0]) begin
+        for (int k = 0; k < 2; k++) begin
+          if (is_end(c[k])) begin
+            zero_packet(c[k]);
+            zero_end_cycle = zero_cycle;
+            zero_end_alone = k == 1 || c[1] == C_NULL;
+          end else if (!c[k][8]) begin
+            zero_chars.push_back(c[k]);
+          end
+        end
+      end
+    end
+  end
+
+  task automatic test_disconnect_zero();
+    int gap[2];
+    logic [31:0] fired[3];              // RULE_FIRED of rules 3, 4 and 5
+    int stream_fired[3];
+    int least;
+    logic [31:0] value;
+    logic [63:0] word;
+    longint start;
+    int real_counters[7] = '{S_RX_PAYLOAD, S_RX_LENGTH, S_RX_EEP, S_RX_RUNT, S_ORDER_GAP, S_ORDER_OLD, S_STALE};
+
+    watchdog_cycles = 60000;
+    void'($urandom(seed));
+    reset_both();
+    pe_write(0, P_TIMEOUT, 1500);
+    foreach (gap[i])
+      gap[i] = $urandom_range(29);
+    stream(0, 0, 1, ZERO_LENGTH[0], 0, gap[0], 16'h0000, 16'h1D2E);
+    stream(0, 1, 2, ZERO_LENGTH[1], 0, gap[1], 16'h0100, 16'h3B4C);
+    stream(0, 2, 3, 0, 1, 7, 16'h0200, 16'h5A6B);
+    rule(0, 3, 2, 6'h1D, MODE_NTH, 2, ACT_DISCONNECT, 0);
+    rule(0, 4, 2, 6'h3F, MODE_NTH, 1, ACT_NONE, 0);
+    rule(0, 5, 0, 6'h3F, MODE_NTH, 1, ACT_NONE, 0);
+    pe_read(0, P_RULE_BASE + 12'h30, value);
+    if (value != 32'h0002_1742)
+      fail($sformatf("disconnect at character 0: RULE_MATCH(3) reads 0x%08h, expected 0x00021742", value));
+    enable_streams(0, 64'h7);
+    $display("disconnect at character 0: stream 0 GAP %0d, stream 1 GAP %0d, stream 2 GAP 7 with random lengths", gap[0],
+             gap[1]);
+
+    zero_watch = 1;
+    generate_on(0);
+    while (start_times[0].size() == 0)
+      @(posedge clk);
+    start = now();
+    while (now() < start + ZERO_CYCLES)
+      @(posedge clk);
+    enable_streams(0, 64'h6);
+    start = now();
+    while (now() < start + ZERO_ALONE_CYCLES)
+      @(posedge clk);
+    if (zero_seen[2] == 0)
+      fail("disconnect at character 0: stream 2 sent no packet without stream 0");
+    pe_write(0, P_CTRL, CTRL_LINK_EN);
+    wait_idle();
+    zero_watch = 0;
+
+    // Every firing is one DISC, and the fired packets of streams 0 and 2 add up to them
+    for (int r = 0; r < 3; r++)
+      pe_read(0, P_RULE_BASE + 12'(16 * (r + 3)) + 12'h8, fired[r]);
+    stream_fired[0] = fired[2] - zero_seen[0];
+    stream_fired[1] = 0;
+    stream_fired[2] = fired[1] - zero_seen[2];
+    least = stream_fired[2] + zero_disc_after_end - int'(fired[0]);
+    $display("disconnect at character 0: packets seen %0d, %0d and %0d; %0d fired (%0d on stream 0, %0d on stream 2); DISC words %0d, %0d right after an end marker and %0d later, so at least %0d on stream 2 right after an end marker",
+             zero_seen[0], zero_seen[1], zero_seen[2], fired[0], stream_fired[0], stream_fired[2], zero_disc_total,
+             zero_disc_after_end, zero_disc_later, least);
+    if (zero_disc_total != fired[0] || u_sb.unseen_disconnects[0] != fired[0])
+      fail($sformatf("disconnect at character 0: %0d DISC words on lane 0 and %0d disconnects of unseen packets in the model for %0d firings of rule 3",
+                     zero_disc_total, u_sb.unseen_disconnects[0], fired[0]));
+    if (stream_fired[0] < 0 || stream_fired[2] < 0 || stream_fired[0] + stream_fired[2] != fired[0])
+      fail($sformatf("disconnect at character 0: rules 5 and 4 counted %0d and %0d packets of streams 0 and 2, the lane carried %0d and %0d, and rule 3 fired %0d times",
+                     fired[2], fired[1], zero_seen[0], zero_seen[2], fired[0]));
+    if (least < ZERO_CASES)
+      fail($sformatf("disconnect at character 0: at least %0d stream 2 packets were cut right after an end marker, the test needs %0d",
+                     least, ZERO_CASES));
+
+    // STATE holds every write-back of a packet seen and none of a fired one
+    for (int s = 0; s < 3; s++) begin
+      table_read(0, 4 * s + 1, word);
+      if (word != state_word(u_sb.state_seq[0][s], u_sb.state_seed[0][s], u_sb.state_sent[0][s]))
+        fail($sformatf("disconnect at character 0: stream %0d STATE reads 0x%016h, expected 0x%016h", s, word,
+                       state_word(u_sb.state_seq[0][s], u_sb.state_seed[0][s], u_sb.state_sent[0][s])));
+    end
+    finish_run();
+
+    // Every fired entry timed out as injected, and no receiver counted a real fault
+    read_counter(0, S_TIMEOUT_INJ, value);
+    if (value != fired[0])
+      fail($sformatf("disconnect at character 0: port 0 TIMEOUT_INJECTED reads %0d, expected %0d", value, fired[0]));
+    read_counter(0, S_TIMEOUT, value);
+    if (value != 0)
+      fail($sformatf("disconnect at character 0: port 0 TIMEOUT reads %0d, expected 0", value));
+    for (int q = 0; q < 4; q++) begin
+      foreach (real_counters[i]) begin
+        read_counter(q, real_counters[i], value);
+        if (value != 0)
+          fail($sformatf("disconnect at character 0: port %0d %s reads %0d, expected 0", q, counter_name(real_counters[i]),
+                         value));
+      end
+      pe_read(q, P_ERR_STATUS, value);
+      if (value[5:0] != 0)
+        fail($sformatf("disconnect at character 0: port %0d ERR_STATUS 0x%02h reports a fault", q, value[7:0]));
+    end
+  endtask
+
+  // CORE RESETS BETWEEN CLOCK EDGES
+  // Every port sends from three streams of the stream table, loaded once. The core reset is
+  // asserted at a random point between two clk edges and released between edges, RACE_RESETS
+  // times, each once every stream has started again. After each release software only enables
+  // the streams again. Each stream must then go on from its STATE, which may lack only the
+  // write-back of the header that went out last, with its own CONFIG, and the route table must
+  // hold what was written. The SRAM edge checker judges the SRAM pins at every reset.
+  localparam int RACE_RESETS = 40;
+  localparam int RACE_MACROS = 14;
+  localparam int RACE_STREAMS[3] = '{0, 9, 41};    // stream 0 is table word 0
+  localparam int RACE_LENGTH[3] = '{30, 0, 4};
+  localparam bit RACE_RANDOM[3] = '{0, 1, 0};
+  localparam int RACE_GAP[3] = '{0, 150, 300};
+  localparam int RACE_EARLY = 60;                  // a start may come this much early or late
+  localparam int RACE_LATE = 120;                  // against its GAP, from the packets ahead
+  localparam int RACE_SPARE[4] = '{17, 130, 200, 255}; // route entries that no stream uses
+
+  longint      race_release;            // cycle of the last release
+  int          race_interval_min[3];
+  int          race_interval_max[3];
+  int          race_intervals[3];
+
+  function automatic logic [31:0] race_route(int global_stream, int path);
+    return {28'hC3A5_000 ^ 28'(global_stream * 28'h1_0101), 4'(1 << path)};
+  endfunction
+
+  // Start intervals of one stream since the last release, against its GAP
+  function automatic void race_gaps(int p, int k, string what);
+    int s = RACE_STREAMS[k];
+    for (int i = stream_starts[p][s].size() - 1; i > 0 && stream_starts[p][s][i - 1] > race_release; i--) begin
+      longint interval = stream_starts[p][s][i] - stream_starts[p][s][i - 1];
+      if (interval < race_interval_min[k])
+        race_interval_min[k] = interval;
+      if (interval > race_interval_max[k])
+        race_interval_max[k] = interval;
+      race_intervals[k]++;
+      if (interval < RACE_GAP[k] - RACE_EARLY || interval > RACE_GAP[k] + RACE_LATE)
+        fail($sformatf("%s: port %0d stream %0d started again after %0d cycles, its GAP is %0d", what, p, s, interval,
+                       RACE_GAP[k]));
+    end
+  endfunction
+
+  // Each stream's next header carries the model's STATE, or the one before it when the reset
+  // caught the last write-back
+  task automatic race_start();
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        automatic int s = RACE_STREAMS[k];
+        automatic bit caught = u_sb.previous_known[p][s];
+        automatic logic [15:0] seq = u_sb.previous_seq[p][s];
+        automatic logic [15:0] seed_value = u_sb.previous_seed[p][s];
+        automatic logic [31:0] sent = u_sb.previous_sent[p][s];
+        u_sb.set_state(p, s, u_sb.state_seq[p][s], u_sb.state_seed[p][s], u_sb.state_sent[p][s]);
+        if (caught)
+          u_sb.allow_state(p, s, seq, seed_value, sent);
+      end
+    end
+    reg_write(R_CTRL, 32'h1);
+    for (int p = 0; p < 4; p++) begin
+      logic [63:0] mask = 0;
+      for (int k = 0; k < 3; k++)
+        mask[RACE_STREAMS[k]] = 1'b1;
+      enable_streams(p, mask);
+      generate_on(p);
+    end
+  endtask
+
+  task automatic test_reset_race();
+    int errors_before;
+    int racing = 0;
+    real fall;
+    real rise;
+    logic [63:0] word;
+    string what;
+
+    watchdog_cycles = 120000;
+    void'($urandom(seed));
+    reset_both();
+    if (sram_changes.size() == 0)
+      $display("reset race: this build has no SRAM edge checker, so the SRAM pins are not judged");
+    else if (sram_changes.size() != RACE_MACROS)
+      fail($sformatf("reset race: the edge checker is bound to %0d SRAM macros, expected %0d", sram_changes.size(),
+                     RACE_MACROS));
+
+    // Stream and route tables, once
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++)
+        stream(p, RACE_STREAMS[k], (p + 1 + k) % 4, RACE_LENGTH[k], RACE_RANDOM[k], RACE_GAP[k], 16'h1000 * 16'(p + 1),
+               16'h2B00 + 16'(16 * p + k));
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++)
+        route(64 * p + RACE_STREAMS[k], race_route(64 * p + RACE_STREAMS[k], (p + 1 + k) % 4));
+    foreach (RACE_SPARE[i])
+      route(RACE_SPARE[i], race_route(RACE_SPARE[i], i));
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++)
+        u_sb.set_state(p, RACE_STREAMS[k], 16'h1000 * 16'(p + 1), 16'h2B00 + 16'(16 * p + k), 32'h0);
+    race_interval_min = '{default: 1000000};
+    race_interval_max = '{default: 0};
+    race_intervals = '{default: 0};
+    race_release = now();
+    race_start();
+
+    for (int n = 0; n <= RACE_RESETS; n++) begin
+      what = (n == 0) ? "reset race before the first reset" : $sformatf("reset race after reset %0d", n);
+
+      // Traffic until every stream has started, then a random while. After the last reset every
+      // GAP stream starts three times.
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < 3; k++) begin
+          automatic int s = RACE_STREAMS[k];
+          automatic int starts = (n == RACE_RESETS && k > 0) ? 3 : 1;
+          automatic longint limit = now() + 3000;
+          while (now() < limit && !(stream_starts[p][s].size() >= starts
+                                    && stream_starts[p][s][stream_starts[p][s].size() - starts] > race_release))
+            @(posedge clk);
+          if (now() >= limit)
+            fail($sformatf("%s: port %0d stream %0d did not start %0d times", what, p, s, starts));
+        end
+      end
+      cycles($urandom_range(200));
+      check_no_false_errors(what);
+      for (int p = 0; p < 4; p++)
+        for (int k = 1; k < 3; k++)
+          race_gaps(p, k, what);
+      if (n == RACE_RESETS)
+        break;
+
+      // Reset and release, each strictly between clk edges
+      errors_before = sram_edge_errors;
+      fall = 0.03 + 0.44 * real'($urandom_range(1000)) / 1000.0 + (($urandom_range(1) == 1) ? 0.5 : 0.0);
+      rise = 0.03 + 0.44 * real'($urandom_range(1000)) / 1000.0 + (($urandom_range(1) == 1) ? 0.5 : 0.0);
+      @(posedge clk);
+      #(period_ns * fall);
+      rst_n = 1'b0;
+      cycles(8 + $urandom_range(3));
+      #(period_ns * rise);
+      rst_n = 1'b1;
+      if (sram_edge_errors != errors_before)
+        racing++;
+      race_release = now();
+      @(posedge clk);
+      @(posedge clk);
+      race_start();
+    end
+    if (sram_changes.size() != 0)
+      $display("reset race: %0d core resets, %0d of them changed an SRAM input between clock edges", RACE_RESETS, racing);
+    for (int k = 1; k < 3; k++) begin
+      $display("reset race: stream %0d (GAP %0d) started again after %0d to %0d cycles, %0d intervals", RACE_STREAMS[k],
+               RACE_GAP[k], race_interval_min[k], race_interval_max[k], race_intervals[k]);
+      if (race_intervals[k] < 8)
+        fail($sformatf("reset race: stream %0d started again only %0d times within a reset", RACE_STREAMS[k],
+                       race_intervals[k]));
+    end
+
+    // Every macro was in use, and the tables hold what software and the generator wrote
+    foreach (sram_changes[i])
+      if (sram_changes[i] == 0)
+        fail($sformatf("reset race: SRAM macro %0d of the edge checker saw no input change", i));
+    for (int p = 0; p < 4; p++)
+      pe_write(p, P_CTRL, CTRL_LINK_EN);
+    wait_idle();
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++) begin
+        automatic int s = RACE_STREAMS[k];
+        automatic logic [63:0] loaded = config_word((p + 1 + k) % 4, RACE_LENGTH[k], RACE_RANDOM[k], RACE_GAP[k]);
+        automatic logic [63:0] state = state_word(u_sb.state_seq[p][s], u_sb.state_seed[p][s], u_sb.state_sent[p][s]);
+        table_read(p, 4 * s, word);
+        if (word != loaded)
+          fail($sformatf("reset race: port %0d stream %0d CONFIG reads 0x%016h, loaded 0x%016h", p, s, word, loaded));
+        table_read(p, 4 * s + 1, word);
+        if (word != state)
+          fail($sformatf("reset race: port %0d stream %0d STATE reads 0x%016h, expected 0x%016h", p, s, word, state));
+      end
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++) begin
+        automatic int g = 64 * p + RACE_STREAMS[k];
+        reg_write(R_ROUTE_INDEX, g);
+        reg_expect(R_ROUTE_DATA, race_route(g, (p + 1 + k) % 4), $sformatf("reset race: ROUTE_DATA entry %0d", g));
+      end
+    foreach (RACE_SPARE[i]) begin
+      reg_write(R_ROUTE_INDEX, RACE_SPARE[i]);
+      reg_expect(R_ROUTE_DATA, race_route(RACE_SPARE[i], i), $sformatf("reset race: ROUTE_DATA entry %0d", RACE_SPARE[i]));
+    end
+    finish_run();
+  endtask
+
   // DISPATCH
+  // +test=NAME runs one test, +test=NAME,NAME runs several in turn, each from its own reset
+  task automatic bench_defaults();
+    u_router.hold_ready = 4'b0;
+    u_router.ready_low_permille = 0;
+    u_router.lane_ready_low_permille = '{default: 0};
+    u_router.fct_stop = 4'b0;
+    u_router.fct_latency_max = 4;
+    u_router.out_hold = 4'b0;
+    u_router.fault_permille = '{default: 0};
+    u_router.tc_drop_next = 4'b0;
+    u_router.tc_duplicate_next = 4'b0;
+    u_router.tc_wrong_next = 4'b0;
+    u_router.tc_delay = '{default: 0};
+    u_router.tc_reflect = 1'b0;
+    u_router.disc_on_copy = '{default: 0};
+    u_router.disc_delay = '{default: 0};
+    u_router.fct_on_disc = 4'b0;
+    u_router.park_count = '{default: 0};
+    u_router.stall_header_end = '{default: 0};
+    u_sb.timeout_margin = 128;
+    u_sb.exact_link_start = 0;
+    u_sb.generation_waiting = '{default: 0};
+  endtask
+
+  task automatic run_test(string name);
+    watchdog_base = now();
+    case (name)
+      "workload": test_workload();
+      "link_start": test_link_start();
+      "inject": test_inject();
+      "disconnect": test_disconnect();
+      "disconnect_zero": test_disconnect_zero();
+      "stats": test_stats();
+      "timecode": test_timecode();
+      "reset_core": test_reset_core();
+      "reset_race": test_reset_race();
+      "reset_axi": test_reset_axi();
+      "registers": test_registers();
+      "models": test_models();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string names[$];
+    int from = 0;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
@@ -2868,20 +3304,17 @@ module ntg_tb;
     show_counters = $test$plusargs("show_counters");
     power_up_random = $test$plusargs("verilator+rand+reset+2");
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "link_start": test_link_start();
-      "inject": test_inject();
-      "disconnect": test_disconnect();
-      "stats": test_stats();
-      "timecode": test_timecode();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      "registers": test_registers();
-      "models": test_models();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0)
+        bench_defaults();
+      run_test(names[i]);
+    end
     end_run();
   end
 

@@ -174,6 +174,15 @@ package ntg_tb_pkg;
     return (index % 2 == 0) ? s[15:8] : s[7:0];
   endfunction
 
+  // SRAM INPUT EDGES
+  int unsigned sram_edge_errors;        // input changes between clock edges, over every macro
+  int unsigned sram_changes[$];         // input changes at a rising edge, per checked macro
+
+  function automatic int sram_register();
+    sram_changes.push_back(0);
+    return sram_changes.size() - 1;
+  endfunction
+
   // STREAM TABLE WORDS
   function automatic logic [63:0] config_word(logic [7:0] path, int length, bit length_random, int gap);
     return {38'h0, 10'(gap), 1'b0, length_random, 6'(length), path};
