@@ -513,7 +513,7 @@ three runs with the true RTL's. No proof tool was run on them.
    * - 37
      - ``pe_gen`` leaves ``emit_have_low`` at 1 after a word whose first slot
        carries a payload byte and whose second none (``pe_gen.sv`` line
-       800).
+       824).
      - none
      - None needed. That branch runs only for a word that is not the
        packet's last, which happens only when a disconnect rule's PARAM lies
@@ -564,31 +564,31 @@ mutant as with the true RTL. The check's own proof did not show any of the five 
        sign-off
      - fixed
    * - 39
-     - ``u_inflight.entry_word_tag`` is never reset (``pe_inflight.sv`` line 309).
+     - ``u_inflight.entry_word_tag`` is never reset (``pe_inflight.sv`` line 319).
      - none
-     - None needed. It is read at lines 136, 197 and 329, and each read is qualified by
-       ``entry_pending`` (line 136 directly, lines 197 and 329 through ``grant_entry``, line
-       154). ``entry_pending`` is reset (line 316) and is set only at line 333, in the same
-       branch that writes ``entry_word_tag`` (line 334). A tag left over from before a reset is
+     - None needed. It is read at lines 136, 207 and 339, and each read is qualified by
+       ``entry_pending`` (line 136 directly, lines 207 and 339 through ``grant_entry``, line
+       154). ``entry_pending`` is reset (line 326) and is set only at line 343, in the same
+       branch that writes ``entry_word_tag`` (line 344). A tag left over from before a reset is
        therefore never used.
      - The mutants check (survivor)
      - equivalent
    * - 40
-     - ``u_inflight.decide_valid`` is never reset (``pe_inflight.sv`` line 218).
+     - ``u_inflight.decide_valid`` is never reset (``pe_inflight.sv`` line 228).
      - none
-     - None needed. It has no enable and loads ``data_valid`` at every edge (line 248), and
-       ``data_valid`` is held at 0 in reset (line 224). The in-flight table runs on the
+     - None needed. It has no enable and loads ``data_valid`` at every edge (line 258), and
+       ``data_valid`` is held at 0 in reset (line 234). The in-flight table runs on the
        ungated ``clk``, and the partition's reset synchronizer (``reset_sync.sv`` lines 12 to
        20) keeps the reset low for at least two rising edges, so ``decide_valid`` is 0 before
-       the reset ends. Before the first edge in reset, its loads (lines 135 to 137, 268 to 271
-       and 284) reach only flops held in reset.
+       the reset ends. Before the first edge in reset, its loads (lines 135 to 137, 278 to 281
+       and 294) reach only flops held in reset.
      - The mutants check (survivor)
      - equivalent
    * - 41
      - The in-flight table's read enable stays high during writes (``sram_1024x64.sv`` line 17,
        ``~write`` at 1), and the macro model passes the written word to ``A_DOUT``.
      - none
-     - None needed, for the reason given in row 36. ``decide_word`` (line 252) is used only
+     - None needed, for the reason given in row 36. ``decide_word`` (line 262) is used only
        while ``decide_valid`` is high, two cycles after a retire or walker grant. The grants
        are one-hot (lines 152 to 156), so the access in between is that read.
      - The mutants check (survivor)
@@ -608,11 +608,111 @@ mutant as with the true RTL. The check's own proof did not show any of the five 
      - The mutants check (survivor)
      - not caught
    * - 43
-     - ``u_gen.emit_copy2`` is never reset (``pe_gen.sv`` line 750).
+     - ``u_gen.emit_copy2`` is never reset (``pe_gen.sv`` line 774).
      - none
-     - None needed. It is read at lines 597, 623 and 705, qualified by ``emit_has_record`` or
-       ``emit_valid``. Both are reset (lines 752 and 756) and are set only in the
-       ``emit_load`` branch (lines 772 and 786), which writes ``emit_copy2`` in all its arms
-       (lines 779, 782 and 785).
+     - None needed. It is read at lines 616, 642 and 729, qualified by ``emit_has_record`` or
+       ``emit_valid``. Both are reset (lines 776 and 780) and are set only in the
+       ``emit_load`` branch (lines 796 and 810), which writes ``emit_copy2`` in all its arms
+       (lines 803, 806 and 809).
      - The mutants check (survivor)
      - equivalent
+
+Faults found after release 1.0
+------------------------------
+
+These were found in the released RTL and flow, and each fix went into a new layout of both
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 19 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 44
+     - A disconnect rule with PARAM 0 fires on a packet that directly follows another packet's
+       end marker. The emit stage put the packet's path byte in the free slot after the end
+       marker and started it at character 1, past its disconnect place, so the lane carried
+       its path and stream bytes and then the next packet whole, with no disconnect. The
+       receiver counted real payload, length and order errors, and the stream's STATE
+       write-back was never done.
+     - high
+     - A next packet whose disconnect is placed at character 0 is left out of the fill
+       (``pe_gen.sv``, ``next_marker0``). The fill takes the duplicate's second copy, a
+       released reorder packet and the staged packet through one mux, so the condition covers
+       all three.
+     - ``test=disconnect_zero`` (fails on the RTL before the fix with a spliced packet of stream
+       2 and passes after it)
+     - fixed
+   * - 45
+     - A core reset asserted between clock edges cleared the SRAM input flops (enable, write,
+       address, data and the in-flight table's bit mask) at different times while the macro
+       clock ran. A STATE write-back registered for the next edge could then land in stream 0's
+       CONFIG word, or as a partly cleared word, and the in-flight table's valid-bit clear could
+       become a whole-word write that resets a tag's generation. The route and statistics
+       tables had the same race.
+     - high
+     - Every SRAM input flop takes a synchronous reset from ``mem_reset`` (plan, section
+       Resets), so no macro input changes between rising edges.
+     - ``make sram-edges``: ``test=reset_race`` (40 core resets between edges in traffic) and
+       ``test=reset_core`` with a checker bound to all 14 SRAMs. It fails on the RTL before the
+       fix and on a copy with the route table's input flops cleared asynchronously again
+       (``make sram-edges-test``). Sign-off's bench refuses a bind into the design, so there
+       ``test=reset_race`` checks only what survives the resets
+     - fixed
+   * - 46
+     - The SRAM input flops compute their next access from logic that the core reset clears
+       asynchronously. A reset that reaches that logic less than its settling time before an
+       edge can leave a mixed access in the input flops for the macro's next edge.
+     - medium
+     - None in the RTL. The window is given in the plan, section Resets.
+     - Nothing: zero-delay simulation cannot show it, and timing sign-off times only the
+       reset's release
+     - open
+   * - 47
+     - The clock trunk rule and the trunk check started from the ``clk`` port alone and
+       stopped at a partition's ``clk`` pin, so the top's branch to the partitions
+       (``clk_partitions`` to ``clk_partition_u_port3``, about 5.9 mm of wire) got neither the
+       rule nor a check, and the ``axi_aclk`` tree was not looked at.
+     - medium
+     - The rule (``groute.tcl``) and the check (``check_trunks.tcl``) start from every clock
+       root and count a net as trunk when a clock gate or a partition's ``clk`` pin is reached
+       from it. Each root's own net is trunk.
+     - ``make check-trunks`` on each level's final database. The partition passes (signoff-8:
+       45 trunk nets from ``clk`` to all 146 clock gates). At the top the rule went on 50 nets
+       from ``clk`` and ``axi_aclk``, and the check has not run on the top's final database yet
+     - open
+   * - 48
+     - The repair and ECO rounds looked up a port named ``aclk`` for their set of clock nets.
+       The top's port is ``axi_aclk``, so the AXI clock tree was left out of the
+       ``set_dont_touch`` on clock nets and out of the ECO's skip of clock nets.
+     - medium
+     - ``reroute.tcl`` takes every input port whose net reaches a clock pin as a root.
+     - The repair stage of the top in signoff-8 kept 1,175 clock nets from both roots and
+       touched none
+     - fixed
+   * - 49
+     - ``u_order.u_mem_reset.mem_rst_n`` stuck at 1 (mutant 15 of the partition) leaves the
+       expected-sequence table's input flops without their reset.
+     - none
+     - None found. While the core reset is low, ``sweep_done`` and ``sweep_address`` are held
+       at 0 (``pe_order.sv`` lines 129 to 136), so the flops keep loading the sweep's write of
+       zero to address 0 (lines 155 to 159), which the sweep writes again as its first access
+       after the release. No read is issued before ``sweep_done`` rises, so no output differs.
+       Only the macro's pins differ during a reset, and no test at the pins can see them.
+     - The mutants check (survivor)
+     - not caught
+   * - 50
+     - ``u_stats.u_mem_reset.mem_rst_n`` held at 1 (mutant 22 of the top) leaves the statistics
+       table's SRAM input flops without their reset.
+     - none
+     - None found. While the core reset is low, ``phase`` is held at 2 with ``clearing`` set and
+       ``clear_address`` at 0 (``stats.sv`` lines 120 to 124), so the flops keep loading the
+       clear's write of zero to counter 0 (line 234), which the clear writes again after the
+       release. Only the macro's pins differ during a reset, as in row 49.
+     - The mutants check (survivor; the top still catches 27 of 30)
+     - not caught

@@ -14,6 +14,12 @@ them from the RTL in a clean checkout of that commit: SIGNOFF PASS, and again wi
 checks (see Open items), and a level with an open item is not signed off. The figures in these
 notes come from run release-1.0 unless another run is named.
 
+Release 1.0 has three faults that are fixed in the RTL and flow since: a disconnect rule with
+PARAM 0 can splice two packets, a core reset between clock edges can change an SRAM's inputs
+between edges, and the top's clock branch to the partitions is not routed as trunk (design
+review, rows 44 to 48). Both levels are being laid out again with the fixes (run signoff-8),
+and these notes will describe that layout once it is signed off.
+
 Pins
 ----
 
@@ -333,7 +339,7 @@ LVS netlist
 
 Sign-off's LVS extracts each level's GDS with Magic and compares every instance pin with the net
 that the level's final database gives it: ``build/port_engine/final.odb`` for the partition, and
-the antenna ECO's ``build/eco/ntg_top/final.odb`` for the top. It reads no netlist file. The
+``build/ntg_top/final.odb`` for the top. It reads no netlist file. The
 hand-off's ``LEVEL.cdl``, ``LEVEL.v`` and ``LEVEL.pg.v`` are written by ``write_cdl`` and
 ``write_verilog`` from that same database in one session, so they carry the connectivity that
 sign-off's LVS compared with the GDS. Only the fill cells, which have no signal pin and no

@@ -606,9 +606,35 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0
 
+   * - signoff-8
+     - 636a243, views and sign-off 698c031 and 47dad33
+     - port_engine
+     - make signoff from a clean clone after the RTL and flow repairs, every stage from synthesis: SIGNOFF FAIL on record (figures of release-1.0) and mutants (25 of 30); trunk, floorplan, scan shift and four-state checks pass
+     - 30,847 synthesized
+     - 778,298
+     - 56.1%
+     - +0.329
+     - 0
+     - +0.089
+     - 0
+     - 0 (deck and routing pass)
+
+   * - signoff-8
+     - 636a243, from the views on 698c031
+     - ntg_top
+     - the same run: routed with the trunk rule on 50 nets from clk and axi_aclk, router DRC 0; stopped in the repair stage
+     - 18,538 synthesized
+     - not recorded
+     - not recorded
+     - +0.516 (routed)
+     - 0
+     - -0.106 (routed)
+     - 0
+     - 0 (routed stage)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
 :doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
-:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`.
+:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`.

@@ -8,52 +8,44 @@ table. The top `ntg_top` holds four copies of the hardened partition `port_engin
 completion crossbar, the expected-route table, statistics, time-codes and the AXI4-Lite
 registers. Each partition has three SRAMs and the top two, 14 in all.
 
-![ntg_top as placed in run release-1.0: the top's units in the north strip, four port_engine partitions with their three SRAMs each, cells coloured by RTL unit](runs/images/release-1.0_ntg_top_small.png)
+![ntg_top as placed in run signoff-8: the top's units in the north strip, four port_engine partitions with their three SRAMs each, cells coloured by RTL unit](runs/images/signoff-8_ntg_top_small.png)
 
-**Release 1.0: commit b972e8a.** `make signoff` from a clean checkout of that commit (run
-release-1.0, recorded in [runs/release-1.0.rst](runs/release-1.0.rst)) gives SIGNOFF PASS at both
-levels: `port_engine` with 30 checks and `ntg_top` with 31, and `signoff run --release` passes on
-both. Flat timing of the top with its four partitions, the boundary check of the partition views,
-the four-state simulation, the scan shift at both levels, the trunk check and the floorplan checks
-pass. The project's stricter antenna check fails at the top on two gates, so `ntg_top` keeps one
-open item (`antenna_strict`, below). A level with an open item is not signed off: release 1.0
-signs off `port_engine`, and `ntg_top` has SIGNOFF PASS from sign-off with that item open.
+**Not signed off.** The RTL and flow were repaired after release 1.0, and both levels are being
+laid out again from the RTL in a clean clone with an empty build folder (run signoff-8,
+[runs/signoff-8.rst](runs/signoff-8.rst)). The partition's layout is complete: sign-off gives
+SIGNOFF FAIL on two checks, `record` (the run records held release 1.0's figures, and now hold
+signoff-8's) and `mutants` (25 of 30 caught against a bar of 26, with a new survivor that
+changes only an SRAM's pins during a core reset). The top was routed (setup +0.516 ns and hold -0.106 ns on extracted wires before its repair, router DRC 0) and was in its repair stage when this was written. Its later stages, its GDS and its sign-off have not run, so neither level of the new layout is signed off.
 
-**Release 1.1: antenna ECO on the released top (in progress).** The released top is not
-changed in its RTL or flow. A scripted ECO (`eco/antenna.tcl`, `make eco-ntg_top`) starts from
-release 1.0's final top database as `make` rebuilds it, gives the partition's pins the antenna
-figures of its hand-off abstract (gate and diffusion area on each pin's net, and the net's metal
-inside the partition), lets the router's antenna repair add diodes where the rule needs them,
-and routes only the nets whose pins changed, with the clock trunks held. It has its own
-sign-off configuration, `signoff/ntg_top_eco.toml`, with the same locked limits, a `[frozen]`
-table against release 1.0's top and goals of release 1.0's slack and power. `make signoff` now
-signs off the partition and the ECO top and runs every project check on the ECO top, and
-`make handoff` writes the top's views from the ECO database. The ECO was rehearsed on the routed stage of release 1.0's top (run trial-22): it cleared 23 of the 30 gate shapes that the stricter antenna reading finds there, but not the two gates that fail release 1.0, because OpenROAD's checker does not add the partition's own metal to the top's. The ECO on the final top, its sign-off and a clean `make signoff` of release 1.1 have not been run yet.
+Release 1.0 (commit b972e8a, run [release-1.0](runs/release-1.0.rst)) is the last layout with a
+sign-off verdict at both levels: SIGNOFF PASS for `port_engine` (30 checks) and `ntg_top` (31),
+with the project's stricter antenna reading failing the top on two gates. It has the faults
+fixed below. The antenna ECO on its top (`eco/`, runs trial-22 to trial-24) is not part of the
+build. It runs at commit 4b6a4ca, where `make eco-ntg_top` builds it and
+`make signoff-ntg_top_eco` signs it off.
 
-The release build ran every stage of both levels from synthesis, in a clean clone of b972e8a
-with an empty build folder, and its figures equal those of run signoff-7 and trial-20 to the
-picosecond. Since signoff-6 the design has had these changes, each recorded in its run:
+Since release 1.0 the design has had these changes, all in the new layout:
 
-- **Scan order (RTL change after freeze, commit ffec2da).** Each top chain runs from
-  `scan_in[k]` through chain k of partitions 0 to 3 and then the top's own segment to
-  `scan_out[k]`, and the RTL's one-flop stand-in is gone. This removed signoff-6's equiv and rtl
-  misses at the top.
-- **Top clock tree.** Far-leaf registers join a near leaf or a buffer beside their leaf, every
-  branch is padded to within 0.25 ns of its latest register, and each partition pin is driven
-  ahead by the insertion of the partition's facing registers. Hold at the top now passes in
-  sign-off and in flat timing.
-- **Partition timing views.** Written again with their derates in both modes, they read at most
-  0.034 ns (hold) and 0.362 ns (setup) better than flat timing at the partition pins (boundary
-  check, release-1.0), within the margins that the top keeps.
-- **Clock trunks.** The trunk nets are routed alone on Metal4 and Metal5 in a stage of their
-  own, and every later route holds their wires. Both levels pass the trunk check.
-- **Partition pin diodes.** A last top stage adds the antenna diodes that the repair and ECO
-  buffers left out on nets across the partition edge (trial-20).
-- **Hand-off.** `make handoff` writes each level's views for chip integration and reads the LEF,
-  Liberty and LVS netlists back (doc/integration.rst).
+- **Disconnect at character 0 (RTL).** A packet whose disconnect rule has PARAM 0 is no longer
+  started in the free slot after another packet's end marker, where its path and stream bytes
+  went out and the next packet was spliced on with no disconnect. Its disconnect now goes out
+  alone and nothing of the packet is sent (`test=disconnect_zero`).
+- **SRAM inputs at a core reset (RTL).** The flops that drive every SRAM's inputs take a reset
+  that asserts at a clock edge, so a core reset never changes a macro input between edges and an
+  access already in those flops is done whole (plan, section Resets, which also gives the window
+  that remains). `make sram-edges` runs the bench with a checker on all 14 SRAMs and core resets
+  between edges (`test=reset_race`).
+- **Clock trunks from every root.** The trunk rule and the trunk check start from each clock
+  root (`clk` and `axi_aclk` at the top), and a net is trunk when a clock gate or a partition's
+  `clk` pin is reached from it, so the top's branch to the partitions is routed and checked as
+  trunk (50 nets at the top, against the 45 of the partition). The repair and ECO rounds find the
+  clock roots from the ports that exist, so the `axi_aclk` tree is kept out of their edits too.
+- **Partition input diodes.** The partition places a diode beside each of its 132 input pins
+  before global routing, joined by its own wires, for the gates behind pins that also collect
+  the top's metal.
 
-**RTL freeze: commit 56351f0.** The RTL has changed once since, in the top's scan wiring
-(commit ffec2da, above). The bench passes all twelve runs on it, coverage reaches 99.6% of lines
+**RTL freeze: commit 56351f0.** The RTL has changed twice since: in the top's scan wiring
+(commit ffec2da, before release 1.0) and in the repairs above (commit 636a243). The bench passes all twelve runs on it, coverage reaches 99.6% of lines
 and 98.8% of branches at the top, and the top's mutants catch 28 of 30 (release-1.0; `.ci/run`
 also passes at b972e8a in a clean clone with an empty HOME), and the outline was derived from the frozen RTL's measured
 area: partition 1,357.44 x 1,557.36 um, as the Jackfruit-NTG specification derives it in its
@@ -66,21 +58,21 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.299 ns, ntg_top +0.562 ns in sign-off; flat timing +0.562 ns | release-1.0 |
-| Hold, slow and fast | at least 0 | port_engine +0.083 ns, ntg_top +0.066 ns in sign-off; flat timing +0.066 ns at slow, +0.073 ns at fast | release-1.0 |
+| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.329 ns in sign-off (signoff-8); ntg_top +0.562 ns in sign-off and flat timing (release-1.0) | signoff-8, release-1.0 |
+| Hold, slow and fast | at least 0 | port_engine +0.089 ns in sign-off (signoff-8); ntg_top +0.066 ns in sign-off, flat timing +0.066 ns at slow and +0.073 ns at fast (release-1.0) | signoff-8, release-1.0 |
 | Throughput | 32 cycles per 62-byte packet | 32.00 (`FIGURE packet_cycles`) | bench `test=workload` |
-| Utilization per partition | 56% | 56.5% routed, without fill | release-1.0 |
-| Partition clock insertion | at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.41 ns mean in sign-off | release-1.0 |
+| Utilization per partition | 56% | 56.1% routed, without fill | signoff-8 |
+| Partition clock insertion | at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.37 ns in sign-off; 1.50 ns mean over its registers, 1.33 to 1.76 ns, in the final stage | signoff-8 |
 | Top clock skew | 0.60 ns at slow (the plan's target, from the setup and hold budgets) | top `clk` registers 0.568 ns, `aclk` with its `clk` partners 0.488 ns, each partition's facing registers with the top's 0.471 to 0.520 ns (latest edges, flat timing) | release-1.0 |
-| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.60 to 0.84 ns; top 1.06 and 0.98 ns | release-1.0 |
-| Cells per port engine | 18,000 estimated, at most 36,000 | 30,849 synthesized, 28,679 logic cells (the top 18,370) | release-1.0 |
+| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.60 to 0.77 ns (signoff-8); top 1.06 and 0.98 ns (release-1.0) | signoff-8, release-1.0 |
+| Cells per port engine | 18,000 estimated, at most 36,000 | 30,847 synthesized, 28,649 logic cells (the top 18,538 synthesized) | signoff-8 |
 | Die | about 3:1 | 5,599.68 x 1,980.72 um, 2.83:1 (strip of 96 rows after the freeze) | signoff-2 |
-| Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan`, release-1.0 |
+| Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan`, signoff-8 |
 | Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | release-1.0 |
-| Scan | full scan, 8 chains per partition | 8 chains of 846 to 853 flops per partition; 8 top chains of 4,010 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both levels | release-1.0, `make scan-shift` |
-| Power and static IR drop | 3% (1.5% per level) | port_engine 32.1 mW, 0.05%; ntg_top 151.0 mW with its partitions, 0.09% | release-1.0 |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | no wire below Metal4 longer than the 6 um pin drop at either level | release-1.0, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | port_engine PASS (30 checks), ntg_top PASS (31 checks), and both pass `--release`; ntg_top keeps one open project item | release-1.0 |
+| Scan | full scan, 8 chains per partition | 8 chains of 852 to 853 flops per partition; 8 top chains of 4,034 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both placed levels | signoff-8, `make scan-shift` |
+| Power and static IR drop | 3% (1.5% per level) | port_engine 32.0 mW, 0.04% (signoff-8); ntg_top 151.0 mW with its partitions, 0.09% (release-1.0) | signoff-8, release-1.0 |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | partition: 45 trunk nets from `clk` to all 146 clock gates, every one with the rule, no wire below Metal4 longer than the 6 um pin drop (signoff-8). Top: the rule is on 50 nets from `clk` and `axi_aclk`, the branch to the partitions included; the check has not run on its final database | signoff-8, `check_trunks` |
+| Sign-off | SIGNOFF PASS at both levels | port_engine FAIL on `record` and `mutants`, 28 checks passed (signoff-8); ntg_top not yet run on the new layout. Release 1.0: PASS at both levels | signoff-8, release-1.0 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
@@ -90,36 +82,41 @@ derates unless stated.
 A level with an open item is not signed off. Open items stand in `signoff/pending` with their
 figures:
 
+- **The top in the new layout** (`ntg_top`). Routed in signoff-8 and not yet through its repair, ECO and final stages. Its sign-off, flat timing, boundary timing, trunk check and stricter antenna reading have not run on the new layout. The targets table keeps release 1.0's top figures, marked as such.
+- **Partition mutants** (`port_engine:mutants:all`). The benches catch 25 of 30 mutants against
+  the bar of 26 (19 of 20 in control logic). The new survivor holds the expected-sequence
+  table's SRAM input reset off; the flops then keep loading the clear sweep's write of zero to
+  address 0 during a core reset, which the sweep writes again after it, so only the SRAM's pins
+  differ and no test at the pins can see it (design review, row 49). The other four are the
+  survivors of release 1.0 (rows 39 to 43).
 - **Antennas across the partition edge** (`antenna_strict`, `ntg_top`). The kit's antenna deck
   counts a driver as protection for a whole net even where only a higher metal joins it, and
   sign-off's antenna check cannot see inside the partition. The project's stricter reading of
-  the deck (`make check-antennas`) fails the top of release-1.0 on two gates (four gate shapes,
-  counted from Metal4 up): a hold buffer inside u_port2 behind its input `cfg_wdata[4]` (ratio
-  366.9) and the D input of `u_timecode.recv_value_q[15]` (200.1). Three flow changes were tried
-  (diodes at global routing, a last diode stage, buffers beside every partition pin, runs
-  signoff-7, trial-20 and trial-21). The fix is now the antenna ECO on the released top. On the
-  routed stage (trial-22) it took the stricter reading from 30 shapes, worst 423.8, to 7, worst
-  229.5, but left both release gates, because OpenROAD's checker does not add the partition's
-  own metal to the top's wires (it reads `cfg_wdata[4]` at 43.7 against the deck's 227.1). The
-  ECO now asks for a diode on Metal4 or below on each of the 56 partition inputs that have no
-  diode inside, and uses a margin of 30% on the ratio. On the routed stage that cleared
-  `cfg_wdata[4]` and left 5 shapes, worst 229.5, all on gates of the top itself that the checker
-  passes (trial-24). The ECO on the final
-  top, its sign-off and the project's checks on it have not been run, so `ntg_top` is not
-  signed off. The partition passes.
+  the deck (`make check-antennas`) failed release 1.0's top on two gates: a hold buffer inside
+  u_port2 behind its input `cfg_wdata[4]` (ratio 366.9) and the D input of
+  `u_timecode.recv_value_q[15]` (200.1). The new layout places a diode inside the partition
+  beside each input pin, which the antenna ECO on the routed release top showed to clear the
+  first kind (trial-24). In the new layout the partition itself, which passed in release 1.0,
+  fails the stricter reading on two gates at 200.6 and 200.3, from Metal5 up (signoff-8). The
+  stricter reading has not run on the new top.
 
 Other notes:
 
-- The bench passes all twelve runs. At the top the mutants catch 28 of 30; the two survivors are
-  shown equivalent in the design review (an SRAM read enable during writes, and a flag that a
-  disconnect past the end marker leaves set). The partition's mutants catch 26 of 30 and 19 of
-  20 in control logic, with a bench of the partition alone (`tb/port_engine_tb.sv`, an extra
-  bench of its sign-off) that catches a STREAM_HI write taking its data a cycle late, which
-  the top cannot show. An extra bench is not counted at a release, where control reads 18 of
-  20. Of the five survivors, four are resets never read before a write or an SRAM read enable
-  during writes, shown equivalent in the design review (rows 39 to 43). The fifth is a wrong
-  clock edge on one deadline register whose early value is never read, so no test at the pins
-  sees it, and it stays a survivor (row 42).
+- The bench has twelve runs, the most that sign-off takes, so two of them run two tests each
+  (`+test=disconnect,disconnect_zero` and `+test=reset_axi,reset_race`). It passes all of them
+  on the new RTL at both levels, and together they take 47 to 58 s, over sign-off's guideline of
+  40 s. Sign-off's bench may not bind into the design, so the SRAM edge checker runs in
+  `make sram-edges` and not in sign-off, where `test=reset_race` checks only what survives the
+  resets. On the new RTL the top's mutants catch 27 of 30 and 17 of 20 in control logic (the
+  mutants check alone, on commit 47dad33), within both bars. Of the three survivors, two are
+  release 1.0's (design review, rows 36 and 37) and one holds the statistics table's SRAM input
+  reset off, which changes only the SRAM's pins during a reset (row 50). The partition's bench of its own
+  (`tb/port_engine_tb.sv`, an extra bench of its sign-off) catches a STREAM_HI write taking its
+  data a cycle late, which the top cannot show; an extra bench is not counted at a release. Of
+  the partition's five survivors, four are resets never read before a write or an SRAM read
+  enable during writes or during a reset (rows 39 to 41, 43 and 49), and one is a wrong clock
+  edge on one deadline register whose early value is never read, so no test at the pins sees it
+  (row 42).
 - The top's deck runs the kit's main rules, with each signed-off partition as a black box, and
   passes (release-1.0). The extra rules are left out at the top, as a release of over
   10,000 cells does: on the flat die they ran for over three hours without a verdict
@@ -177,18 +174,18 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for the protocol models (`apt-get i
 | `make check-floorplan-test` | shows that check failing on three bad databases |
 | `make model` | runs the Murphi models (outside CI) |
 | `make four-state` | the short four-state simulation of the RTL (Icarus) |
+| `make sram-edges` | the bench's core-reset runs with a checker on every SRAM that fails on an input changing between clock edges (Verilator) |
+| `make sram-edges-test` | shows that check failing on a copy of the RTL whose route table input flops are cleared asynchronously |
 | `make scan-shift` | shifts a pattern through every chain of both placed levels |
 | `make scan-shift-test` | runs `make scan-shift`, then shows that check failing on a partition netlist with two scan inputs swapped, on four broken copies of the placed top and on a step out of time |
 | `make route-port_engine` | clock tree, routing, repair on extracted wires, slew ECO, views and GDS of the partition |
 | `make route-ntg_top` | the same for the top, on the partition's final views |
-| `make eco-ntg_top` | the antenna ECO on the released top, into `build/eco/ntg_top/` |
-| `make signoff` | both levels from the RTL to GDS, the antenna ECO on the top, `signoff run` on the partition and on the ECO top, and the project's own checks on them |
-| `make signoff-ntg_top_eco` | `signoff run` of the ECO top (`signoff-ntg_top` signs off the released top) |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` on each level, and the project's own checks on them |
 | `make flat-timing` | flat timing of the top with its four partitions, both modes, slow and fast |
 | `make flat-timing-test` | shows that check failing on a clock three times too fast and with `aclk` held low |
 | `make boundary-timing` | the top on the partition's views against flat timing at every partition pin, both modes, slow and fast |
 | `make boundary-timing-test` | shows that check failing on a view whose irq output is 0.2 ns late |
-| `make handoff` | writes each level's hand-off views from its final database (the ECO's for the top) and sign-off parasitics, and reads them back (see doc/integration.rst) |
+| `make handoff` | writes each level's hand-off views from its final database and sign-off parasitics, and reads them back (see doc/integration.rst) |
 | `make check-trunks` | holds every clock net to the last gating level to Metal4 and Metal5 at 0.40 um |
 | `make check-antennas` | the kit's antenna deck on both levels' final GDS, with a diffusion counted only from the layer that joins it |
 | `make check-antennas-test` | shows that check failing on two of three small layouts and passing on the third |
@@ -207,7 +204,7 @@ changes.
 | `models/` | Murphi models of the link messages and the pipelines |
 | `constraints/` | SDC by level and mode |
 | `flow/` | long-life grade script, synthesis settings and the Tcl stages |
-| `eco/` | the antenna ECO on the released top |
+| `eco/` | the antenna ECO on release 1.0's top, outside the build (it runs at commit 4b6a4ca) |
 | `scripts/` | the project's own checks: floorplan, trunks, scan shift, four-state, flat timing |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, design review, models, integration notes |
