@@ -114,8 +114,8 @@ shift passes on its placed database (8 chains of 4,034 to 4,038 flops, 4,103 shi
 floorplan check passes.
 
 The run was stopped in the top's repair stage, at the end of the working session, after its
-detailed route had gone through six iterations (21,713 violations after the first, 876 after
-the sixth). Not run: the top's repair, ECO, diode and final stages, its GDS and sign-off, flat
+detailed route had gone through eight iterations (21,713 violations after the first, 876 after
+the sixth and 499 after the eighth), after about two hours in that stage. Not run: the top's repair, ECO, diode and final stages, its GDS and sign-off, flat
 timing, boundary timing, the top's trunk check and stricter antenna reading, and the hand-off.
 The build folder keeps every finished stage, and the content stamps restart the top from its
 repair stage.

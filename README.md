@@ -15,7 +15,10 @@ laid out again from the RTL in a clean clone with an empty build folder (run sig
 [runs/signoff-8.rst](runs/signoff-8.rst)). The partition's layout is complete: sign-off gives
 SIGNOFF FAIL on two checks, `record` (the run records held release 1.0's figures, and now hold
 signoff-8's) and `mutants` (25 of 30 caught against a bar of 26, with a new survivor that
-changes only an SRAM's pins during a core reset). The top was routed (setup +0.516 ns and hold -0.106 ns on extracted wires before its repair, router DRC 0) and was in its repair stage when this was written. Its later stages, its GDS and its sign-off have not run, so neither level of the new layout is signed off.
+changes only an SRAM's pins during a core reset). The top was routed (setup +0.516 ns and hold -0.106 ns on extracted
+wires before its repair, router DRC 0) and was in its repair stage when this was written. Its
+later stages, its GDS and its sign-off have not run, so neither level of the new layout is
+signed off.
 
 Release 1.0 (commit b972e8a, run [release-1.0](runs/release-1.0.rst)) is the last layout with a
 sign-off verdict at both levels: SIGNOFF PASS for `port_engine` (30 checks) and `ntg_top` (31),
