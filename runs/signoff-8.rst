@@ -107,9 +107,9 @@ branch to the four partitions and the ``axi_aclk`` root net are among them. The 
 clock net set holds both trees. One trunk net of the partition branch, ``clk_partitions_west6711``,
 had no wire when the repair stage routed again, and the global router disabled its trunk rule
 (``GRT-0273 Disabled NDR (to reduce congestion)``), so it was routed with the signal nets. The
-repair's legalization moves cells by up to 55 um and holds no clock buffer in place, which the
-partition branch's buffers now need as trunk cells. The trunk check of the final top will
-judge that net. The top's scan
+repair locks every placed cell but unlocks the ones that it resizes, and its clock nets are
+held only as nets, so a resized buffer of the partition branch would lose its trunk wires; the
+cause has not been confirmed. The trunk check of the final top will judge that net. The top's scan
 shift passes on its placed database (8 chains of 4,034 to 4,038 flops, 4,103 shifts) and its
 floorplan check passes.
 
