@@ -29,6 +29,37 @@ proc clock_net_set {block} {
     return $nets
 }
 
+# ROUTING AFTER A REPAIR AT THE TOP
+# A partition's repair routes again only the nets that it touched. At the
+# top, such an incremental detailed route of 1,997 nets had not converged
+# after nine iterations and two hours and a quarter (run signoff-8: 21,713
+# violations after the first, 357 after the ninth, mostly shorts on Metal2
+# and Metal3), where the full route of the same top converged in 20 minutes
+# and its incremental route after the antenna repair in 12. When a repair
+# touches more than full_reroute_nets nets, the top therefore routes every
+# signal net again from the global route's guides. It also holds its trunk
+# nets from before the incremental global route, which otherwise may take
+# the trunk rule off a net that no repair touched, to ease congestion
+# (GRT-0273, on a branch to the partitions in that run), and route it again
+# as a signal. The partition's global routes kept every trunk rule.
+set ::top_reroute [expr {$::level eq "ntg_top"}]
+set ::full_reroute_nets 1000
+
+proc hold_trunks {block} {
+    global level
+    set ::held_trunks {}
+    set unrouted {}
+    foreach net [trunk_nets $block] {
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        } else {
+            hold_net $net
+            lappend ::held_trunks $net
+        }
+    }
+    puts "RESULT $level held_trunk_nets [llength $::held_trunks] before_global_route unrouted_trunk_nets [llength $unrouted] $unrouted"
+}
+
 # SNAPSHOT
 # Each cell's master and place, and each net's pins, so that the nets that
 # a repair touches can be found and routed again.
@@ -57,6 +88,9 @@ proc lock_cells {block} {
             $inst setPlacementStatus LOCKED
             lappend ::locked $inst
         }
+    }
+    if {$::top_reroute} {
+        hold_trunks $block
     }
 }
 
@@ -189,6 +223,23 @@ proc reroute_nets {block nets drc_report} {
         }
     }
     global_route -end_incremental
+    if {$::top_reroute && [llength $nets] > $::full_reroute_nets} {
+        set count 0
+        set unguided {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                if {![llength [$net getGuides]]} {
+                    lappend unguided [$net getName]
+                }
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        puts "RESULT $::level full_reroute unwired_nets $count unguided [llength $unguided]"
+        if {[llength $unguided]} {
+            error "routed nets without global route guides: [lrange $unguided 0 19]"
+        }
+    }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
