@@ -29,19 +29,13 @@ proc clock_net_set {block} {
     return $nets
 }
 
-# ROUTING AFTER A REPAIR AT THE TOP
-# A partition's repair routes again only the nets that it touched. At the
-# top, such an incremental detailed route of 1,997 nets had not converged
-# after nine iterations and two hours and a quarter (run signoff-8: 21,713
-# violations after the first, 357 after the ninth, mostly shorts on Metal2
-# and Metal3), where the full route of the same top converged in 20 minutes
-# and its incremental route after the antenna repair in 12. When a repair
-# touches more than full_reroute_nets nets, the top therefore routes every
-# signal net again from the global route's guides. It also holds its trunk
-# nets from before the incremental global route, which otherwise may take
-# the trunk rule off a net that no repair touched, to ease congestion
-# (GRT-0273, on a branch to the partitions in that run), and route it again
-# as a signal. The partition's global routes kept every trunk rule.
+# TOP ROUTING AFTER A REPAIR
+# At the top, the trunk nets are held from before the incremental global
+# route, which may otherwise take the trunk rule off an untouched net to
+# ease congestion (GRT-0273). A top repair that touches more than
+# full_reroute_nets nets routes every signal net again from the guides,
+# since an incremental detailed route of that size converged far more
+# slowly than a full route.
 set ::top_reroute [expr {$::level eq "ntg_top"}]
 set ::full_reroute_nets 1000
 
@@ -107,7 +101,16 @@ proc legalize_changed_cells {block} {
             $inst setPlacementStatus PLACED
         }
     }
-    check_placement
+    check_placement_unless_held
+}
+
+# check_placement reads a held trunk net's via stacks as blocking the pins
+# of the cells that they reach (DPL-0010), so with trunks held the check
+# runs once they are released, after the route.
+proc check_placement_unless_held {} {
+    if {![info exists ::held_trunks]} {
+        check_placement
+    }
 }
 
 # A net whose pins changed, or one of whose cells moved or changed size.
@@ -242,9 +245,13 @@ proc reroute_nets {block nets drc_report} {
     }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    check_placement
+    set held [info exists ::held_trunks]
+    check_placement_unless_held
     route_with_trunks $block $drc_report
     route_again $block $drc_report
+    if {$held} {
+        check_placement
+    }
 }
 
 # Case analysis makes scan_en and test_mode constant, and constant nets are
