@@ -1,7 +1,5 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_BUILD = $(or $(BUILD),$(CHECKS_ROOT)/build)
-FINAL_DIR_port_engine ?= $(CHECKS_BUILD)/port_engine
-FINAL_DIR_ntg_top ?= $(CHECKS_BUILD)/ntg_top
 SIGNOFF_RUN_port_engine ?= $(CHECKS_BUILD)/signoff/port_engine
 SIGNOFF_RUN_ntg_top ?= $(CHECKS_BUILD)/signoff/ntg_top
 

@@ -5,6 +5,10 @@ RTL_LIST ?= $(ROOT)/rtl/files.f
 THREADS ?= 4
 export ROOT BUILD THREADS
 
+# FINAL DATABASES
+FINAL_DIR_port_engine ?= $(BUILD)/port_engine
+FINAL_DIR_ntg_top ?= $(BUILD)/ntg_top
+
 # RTL files from the list, relative to the list's folder
 RTL_FILES := $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null | grep -v '^ *[-+]'),\
   $(if $(filter /%,$(file)),$(file),$(if $(wildcard $(ROOT)/$(file)),$(ROOT)/$(file),$(dir $(RTL_LIST))$(file))))

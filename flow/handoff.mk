@@ -13,8 +13,6 @@ HANDOFF_LOG = $(HANDOFF)/log
 # missing input stops it with the target that makes it.
 HANDOFF_AFTER_port_engine = $(if $(filter all,$(or $(MAKECMDGOALS),all)),signoff-port_engine)
 HANDOFF_AFTER_ntg_top = $(if $(filter all,$(or $(MAKECMDGOALS),all)),signoff-ntg_top)
-FINAL_DIR_port_engine ?= $(BUILD)/port_engine
-FINAL_DIR_ntg_top ?= $(BUILD)/ntg_top
 SIGNOFF_RUN_port_engine ?= $(BUILD)/signoff/port_engine
 SIGNOFF_RUN_ntg_top ?= $(BUILD)/signoff/ntg_top
 HANDOFF_ENV = FINAL_DIR=$(FINAL_DIR_$(1)) SIGNOFF_RUN=$(SIGNOFF_RUN_$(1))
