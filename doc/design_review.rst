@@ -682,9 +682,11 @@ levels.
      - The rule (``groute.tcl``) and the check (``check_trunks.tcl``) start from every clock
        root and count a net as trunk when a clock gate or a partition's ``clk`` pin is reached
        from it. Each root's own net is trunk.
-     - ``make check-trunks`` on each level's final database. The partition passes (signoff-8:
-       45 trunk nets from ``clk`` to all 146 clock gates). At the top the rule went on 50 nets
-       from ``clk`` and ``axi_aclk``, and the check has not run on the top's final database yet
+     - ``make check-trunks`` on each level's final database. The partition passes (signoff-8
+       and signoff-9: 45 trunk nets from ``clk`` to all 146 clock gates). The top's 50 trunk
+       nets from ``clk`` and ``axi_aclk`` reach all 68 clock gates and partition ``clk`` pins
+       with the rule, but 12 Metal4 wires at 0.20 um, three where each
+       ``clk_partition_u_port`` net meets its partition's pin, fail the width (signoff-9)
      - open
    * - 48
      - The repair and ECO rounds looked up a port named ``aclk`` for their set of clock nets.
@@ -716,3 +718,16 @@ levels.
        release. Only the macro's pins differ during a reset, as in row 49.
      - The mutants check (survivor; the top still catches 27 of 30)
      - not caught
+   * - 51
+     - The top's repair stage held its trunk nets only from its first detailed route. Its
+       incremental global route took the trunk rule off ``clk_partitions_west6711``, a branch
+       net to the partitions that no repair had touched, to ease congestion (GRT-0273), and the
+       net was routed again with the signal nets.
+     - medium
+     - At the top, each repair round holds the trunk nets from before its incremental global
+       route (``reroute.tcl``), and a round that touches more than 1,000 nets routes every
+       signal net again from the guides.
+     - Every repair and ECO round of the top in signoff-9 held all 50 trunk nets, and the
+       global router took no rule off. ``make check-trunks`` on the final top finds every trunk
+       net routed and with its rule
+     - fixed

@@ -17,8 +17,10 @@ notes come from run release-1.0 unless another run is named.
 Release 1.0 has three faults that are fixed in the RTL and flow since: a disconnect rule with
 PARAM 0 can splice two packets, a core reset between clock edges can change an SRAM's inputs
 between edges, and the top's clock branch to the partitions is not routed as trunk (design
-review, rows 44 to 48). Both levels are being laid out again with the fixes (run signoff-8),
-and these notes will describe that layout once it is signed off.
+review, rows 44 to 48). Both levels were laid out again with the fixes (runs signoff-8 and
+signoff-9). That layout is not signed off: sign-off gives SIGNOFF OPEN at both levels, on the
+partition's mutants, and the project's trunk check and stricter antenna reading fail its top.
+These notes describe release 1.0 until a new layout is signed off.
 
 Pins
 ----

@@ -632,9 +632,35 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (routed stage)
 
+   * - signoff-9
+     - signoff-8's database, sign-off at 93545e4
+     - port_engine
+     - sign-off again after the record took signoff-8's figures: SIGNOFF OPEN, 29 passed, open on mutants (25 of 30, pending); trunk check passes
+     - 30,847 synthesized
+     - 778,298
+     - 56.1%
+     - +0.329
+     - 0
+     - +0.089
+     - 0
+     - 0 (deck and routing pass)
+
+   * - signoff-9
+     - 9c2b9ac, from signoff-8's routed stage
+     - ntg_top
+     - repair with trunks held before its global route and a full route, ECO, diode and final stages; SIGNOFF OPEN, 29 passed, open on levels (the partition's mutants); flat and boundary timing pass; trunk check fails on 12 wires at the partition clk pins
+     - 18,532 synthesized
+     - 601,283
+     - 85.2% (with partitions)
+     - +0.445
+     - 0
+     - +0.088
+     - 0
+     - 0 (deck and routing pass)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
 :doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
-:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`.
+:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`, :doc:`signoff-9`.

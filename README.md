@@ -8,20 +8,21 @@ table. The top `ntg_top` holds four copies of the hardened partition `port_engin
 completion crossbar, the expected-route table, statistics, time-codes and the AXI4-Lite
 registers. Each partition has three SRAMs and the top two, 14 in all.
 
-![ntg_top as placed in run signoff-8: the top's units in the north strip, four port_engine partitions with their three SRAMs each, cells coloured by RTL unit](runs/images/signoff-8_ntg_top_small.png)
+![ntg_top as routed in run signoff-9: the top's units and two SRAMs in the north strip, four port_engine partitions along the south edge](runs/images/signoff-9_ntg_top_routed.png)
 
-**Not signed off.** The RTL and flow were repaired after release 1.0, and both levels are being
-laid out again from the RTL in a clean clone with an empty build folder (run signoff-8,
-[runs/signoff-8.rst](runs/signoff-8.rst)). The partition's layout is complete: sign-off gives
-SIGNOFF FAIL on two checks, `record` (the run records held release 1.0's figures, and now hold
-signoff-8's) and `mutants` (25 of 30 caught against a bar of 26, with a new survivor that
-changes only an SRAM's pins during a core reset). The top was routed (setup +0.516 ns and hold -0.106 ns on extracted
-wires before its repair, router DRC 0) and was in its repair stage when this was written. Its
-later stages, its GDS and its sign-off have not run, so neither level of the new layout is
-signed off.
+**Not signed off.** The RTL and flow were repaired after release 1.0, and both levels were laid
+out again from the RTL in a clean clone with an empty build folder (runs
+[signoff-8](runs/signoff-8.rst) and [signoff-9](runs/signoff-9.rst)). Sign-off gives SIGNOFF OPEN
+at both levels. The partition passes 29 checks and is open on `mutants` (25 of 30 caught against
+a bar of 26, with a new survivor that changes only an SRAM's pins during a core reset). The top
+passes all 29 checks of its own and is open on `levels`, because its partition is open. Flat and
+boundary timing pass. Two of the project's own checks fail: the trunk check fails the top on 12
+short Metal4 wires at 0.20 um where the trunk meets each partition's `clk` pin, and the stricter
+antenna reading fails both levels just over its limit, at 216.5 and 200.6 against 200 (see Open
+items).
 
-Release 1.0 (commit b972e8a, run [release-1.0](runs/release-1.0.rst)) is the last layout with a
-sign-off verdict at both levels: SIGNOFF PASS for `port_engine` (30 checks) and `ntg_top` (31),
+Release 1.0 (commit b972e8a, run [release-1.0](runs/release-1.0.rst)) is the last layout signed
+off at both levels: SIGNOFF PASS for `port_engine` (30 checks) and `ntg_top` (31),
 with the project's stricter antenna reading failing the top on two gates. It has the faults
 fixed below. The antenna ECO on its top (`eco/`, runs trial-22 to trial-24) is not part of the
 build. It runs at commit 4b6a4ca, where `make eco-ntg_top` builds it and
@@ -43,6 +44,10 @@ Since release 1.0 the design has had these changes, all in the new layout:
   `clk` pin is reached from it, so the top's branch to the partitions is routed and checked as
   trunk (50 nets at the top, against the 45 of the partition). The repair and ECO rounds find the
   clock roots from the ports that exist, so the `axi_aclk` tree is kept out of their edits too.
+- **Top repair rounds.** At the top, each repair and ECO round holds the trunk nets from before
+  its incremental global route, which otherwise may take the trunk rule off a net to ease
+  congestion, and a round that touches more than 1,000 nets routes every signal net again from
+  the guides, since the incremental route of that size converged far more slowly.
 - **Partition input diodes.** The partition places a diode beside each of its 132 input pins
   before global routing, joined by its own wires, for the gates behind pins that also collect
   the top's metal.
@@ -61,21 +66,21 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.329 ns in sign-off (signoff-8); ntg_top +0.562 ns in sign-off and flat timing (release-1.0) | signoff-8, release-1.0 |
-| Hold, slow and fast | at least 0 | port_engine +0.089 ns in sign-off (signoff-8); ntg_top +0.066 ns in sign-off, flat timing +0.066 ns at slow and +0.073 ns at fast (release-1.0) | signoff-8, release-1.0 |
+| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.329 ns in sign-off (signoff-8); ntg_top +0.445 ns in sign-off, +0.733 ns in flat timing | signoff-8, signoff-9 |
+| Hold, slow and fast | at least 0 | port_engine +0.089 ns in sign-off (signoff-8); ntg_top +0.088 ns in sign-off, flat timing +0.135 ns at slow and +0.073 ns at fast | signoff-8, signoff-9 |
 | Throughput | 32 cycles per 62-byte packet | 32.00 (`FIGURE packet_cycles`) | bench `test=workload` |
 | Utilization per partition | 56% | 56.1% routed, without fill | signoff-8 |
 | Partition clock insertion | at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.37 ns in sign-off; 1.50 ns mean over its registers, 1.33 to 1.76 ns, in the final stage | signoff-8 |
-| Top clock skew | 0.60 ns at slow (the plan's target, from the setup and hold budgets) | top `clk` registers 0.568 ns, `aclk` with its `clk` partners 0.488 ns, each partition's facing registers with the top's 0.471 to 0.520 ns (latest edges, flat timing) | release-1.0 |
-| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.60 to 0.77 ns (signoff-8); top 1.06 and 0.98 ns (release-1.0) | signoff-8, release-1.0 |
-| Cells per port engine | 18,000 estimated, at most 36,000 | 30,847 synthesized, 28,649 logic cells (the top 18,538 synthesized) | signoff-8 |
+| Top clock skew | 0.60 ns at slow (the plan's target, from the setup and hold budgets) | top `clk` registers 0.405 ns, `aclk` with its `clk` partners 0.275 ns, each partition's facing registers with the top's 0.512 to 0.561 ns (latest edges, flat timing) | signoff-9 |
+| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.60 to 0.77 ns (signoff-8); top 0.99 and 0.92 ns | signoff-8, signoff-9 |
+| Cells per port engine | 18,000 estimated, at most 36,000 | 30,847 synthesized, 28,649 logic cells (the top 18,532 synthesized) | signoff-8, signoff-9 |
 | Die | about 3:1 | 5,599.68 x 1,980.72 um, 2.83:1 (strip of 96 rows after the freeze) | signoff-2 |
 | Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan`, signoff-8 |
-| Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | release-1.0 |
+| Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-9 |
 | Scan | full scan, 8 chains per partition | 8 chains of 852 to 853 flops per partition; 8 top chains of 4,034 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both placed levels | signoff-8, `make scan-shift` |
-| Power and static IR drop | 3% (1.5% per level) | port_engine 32.0 mW, 0.04% (signoff-8); ntg_top 151.0 mW with its partitions, 0.09% (release-1.0) | signoff-8, release-1.0 |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | partition: 45 trunk nets from `clk` to all 146 clock gates, every one with the rule, no wire below Metal4 longer than the 6 um pin drop (signoff-8). Top: the rule is on 50 nets from `clk` and `axi_aclk`, the branch to the partitions included; the check has not run on its final database | signoff-8, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | port_engine FAIL on `record` and `mutants`, 28 checks passed (signoff-8); ntg_top not yet run on the new layout. Release 1.0: PASS at both levels | signoff-8, release-1.0 |
+| Power and static IR drop | 3% (1.5% per level) | port_engine 32.0 mW, 0.04% (signoff-8); ntg_top 150.2 mW with its partitions, 0.07% | signoff-8, signoff-9 |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | partition: 45 trunk nets from `clk` to all 146 clock gates, every one with the rule, no wire below Metal4 longer than the 6 um pin drop (signoff-8). Top: 50 trunk nets from `clk` and `axi_aclk` to all 68 clock gates and partition `clk` pins, every one with the rule; **missed** on 12 Metal4 wires at 0.20 um, 0.92 to 1.46 um long, three where each `clk_partition_u_port` net meets its partition's pin | signoff-8, signoff-9, `check_trunks` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels: port_engine 29 checks passed, open on `mutants`; ntg_top 29 checks passed, open on `levels` (its partition). Release 1.0: PASS at both levels | signoff-9, release-1.0 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
@@ -85,23 +90,25 @@ derates unless stated.
 A level with an open item is not signed off. Open items stand in `signoff/pending` with their
 figures:
 
-- **The top in the new layout** (`ntg_top`). Routed in signoff-8 and not yet through its repair, ECO and final stages. Its sign-off, flat timing, boundary timing, trunk check and stricter antenna reading have not run on the new layout. The targets table keeps release 1.0's top figures, marked as such.
+- **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails the top's
+  final database on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
+  three on each `clk_partition_u_port` net where it meets its partition's `clk` pin (a Metal4
+  pin of 0.40 x 2.00 um). The trunk route reached those pins at the default width; a fix needs
+  a new trunk route of the top. All 50 trunk nets carry the rule, and every other trunk wire
+  passes.
 - **Partition mutants** (`port_engine:mutants:all`). The benches catch 25 of 30 mutants against
-  the bar of 26 (19 of 20 in control logic). The new survivor holds the expected-sequence
+  the bar of 26, and 19 of 20 in control logic (signoff-8 and signoff-9). The new survivor holds the expected-sequence
   table's SRAM input reset off; the flops then keep loading the clear sweep's write of zero to
   address 0 during a core reset, which the sweep writes again after it, so only the SRAM's pins
   differ and no test at the pins can see it (design review, row 49). The other four are the
   survivors of release 1.0 (rows 39 to 43).
-- **Antennas across the partition edge** (`antenna_strict`, `ntg_top`). The kit's antenna deck
-  counts a driver as protection for a whole net even where only a higher metal joins it, and
-  sign-off's antenna check cannot see inside the partition. The project's stricter reading of
-  the deck (`make check-antennas`) failed release 1.0's top on two gates: a hold buffer inside
-  u_port2 behind its input `cfg_wdata[4]` (ratio 366.9) and the D input of
-  `u_timecode.recv_value_q[15]` (200.1). The new layout places a diode inside the partition
-  beside each input pin, which the antenna ECO on the routed release top showed to clear the
-  first kind (trial-24). In the new layout the partition itself, which passed in release 1.0,
-  fails the stricter reading on two gates at 200.6 and 200.3, from Metal5 up (signoff-8). The
-  stricter reading has not run on the new top.
+- **Antennas, stricter reading** (`antenna_strict`). The kit's antenna deck counts a driver as
+  protection for a whole net even where only a higher metal joins it, and sign-off's antenna
+  check cannot see inside the partition; both pass. The project's stricter reading of the deck
+  (`make check-antennas`) fails the new layout just over the limit of 200: two gates inside the
+  partition at 200.6 and 200.3, from Metal5 up, and at the top a gate inside the statistics SRAM
+  at 216.5, from Metal3 up (signoff-9). Release 1.0's top failed at 366.9 behind u_port2's
+  `cfg_wdata[4]`; the partition's diode beside each input pin cleared that kind.
 
 Other notes:
 
@@ -110,8 +117,8 @@ Other notes:
   on the new RTL at both levels, and together they take 47 to 58 s, over sign-off's guideline of
   40 s. Sign-off's bench may not bind into the design, so the SRAM edge checker runs in
   `make sram-edges` and not in sign-off, where `test=reset_race` checks only what survives the
-  resets. On the new RTL the top's mutants catch 27 of 30 and 17 of 20 in control logic (the
-  mutants check alone, on commit 47dad33), within both bars. Of the three survivors, two are
+  resets. In the top's sign-off the mutants catch 27 of 30 and 17 of 20 in control logic
+  (signoff-9), within both bars. Of the three survivors, two are
   release 1.0's (design review, rows 36 and 37) and one holds the statistics table's SRAM input
   reset off, which changes only the SRAM's pins during a reset (row 50). The partition's bench of its own
   (`tb/port_engine_tb.sv`, an extra bench of its sign-off) catches a STREAM_HI write taking its
@@ -120,8 +127,8 @@ Other notes:
   enable during writes or during a reset (rows 39 to 41, 43 and 49), and one is a wrong clock
   edge on one deadline register whose early value is never read, so no test at the pins sees it
   (row 42).
-- The top's deck runs the kit's main rules, with each signed-off partition as a black box, and
-  passes (release-1.0). The extra rules are left out at the top, as a release of over
+- The top's deck runs the kit's main rules, with the partition as a black box, and passes
+  (signoff-9). The extra rules are left out at the top, as a release of over
   10,000 cells does: on the flat die they ran for over three hours without a verdict
   (signoff-4). The partition's deck runs them and passes. The density rules were not run at
   either level.
@@ -129,9 +136,8 @@ Other notes:
   budget and Clocking). The first plan asked for a skew of 0.30 ns, at which no path needs a hold
   delay cell, and an SRAM advance of about 0.8 ns. The skew target is now 0.60 ns, a sixth of
   the smallest setup share, with hold repaired, and the advance 0.6 to 1.1 ns, from the SRAM
-  input hold. The release-1.0 tree meets both (table above), with setup and hold met in
-  sign-off and flat timing. The top's `clk` registers still spread 0.568 ns, close to the
-  target; stronger tree buffers did not narrow it (trial-19).
+  input hold. The signoff-9 tree meets both (table above), with setup and hold met in
+  sign-off and flat timing.
 - Flat timing reports 2,281 drivers without parasitics at the top and does not judge them. The
   partition's 533 drive no load (clock tree dummy loads, unused SRAM outputs, the RTL's scan
   stand-in outputs and two unread inputs, doc/integration.rst); the top's 157 are not sorted yet,
