@@ -165,7 +165,7 @@ Other notes:
   as the integration notes describe. No LVS has compared these netlists with the hand-off GDS.
 - The size limits of sign-off, 36,000 cells for `port_engine` and 24,000 for `ntg_top`, are
   twice the requirements' estimates, as the specification intends; the design synthesizes to
-  30,849 and 18,370 cells.
+  30,847 and 18,532 cells (signoff-8 and signoff-9).
 
 ## Using the repository
 
