@@ -30,7 +30,7 @@ early: place-port_engine synth-ntg_top abstract-port_engine
 	signoff run signoff/port_engine.toml --early build/port_engine/placed.odb -j $(SIGNOFF_JOBS) --out build/signoff/early_port_engine
 	signoff run signoff/ntg_top.toml --early build/ntg_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_ntg_top
 
-ci: test mutants four-state sram-edges check-antennas-test place-port_engine check-floorplan
+ci: test mutants four-state sram-edges sram-fanin sram-fanin-test check-antennas-test place-port_engine check-floorplan
 	$(MAKE) PARTITION_SOURCE=abstract early
 
 # SIGN-OFF
@@ -38,7 +38,7 @@ ci: test mutants four-state sram-edges check-antennas-test place-port_engine che
 # mode, and the project's own checks on them. The partition's sign-off runs
 # beside the top's back end. A failing step does not stop
 # the ones after it, and the target fails at the end if any did.
-CHECK_STEPS = flat-timing boundary-timing four-state sram-edges scan-shift check-trunks check-antennas check-floorplan-port_engine check-floorplan-ntg_top figures
+CHECK_STEPS = flat-timing boundary-timing four-state sram-edges sram-fanin scan-shift check-trunks check-antennas check-floorplan-port_engine check-floorplan-ntg_top figures
 signoff: grade
 	@failed=""; \
 	$(MAKE) --no-print-directory route-port_engine || failed="$$failed route-port_engine"; \

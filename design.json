@@ -7,7 +7,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/reset_sync.sv",
-    "rtl/common/mem_reset.sv",
+    "rtl/common/core_reset.sv",
     "rtl/port_engine/pe_regs.sv",
     "rtl/port_engine/pe_rules.sv",
     "rtl/port_engine/pe_sched.sv",

@@ -665,14 +665,22 @@ levels.
        ``test=reset_race`` checks only what survives the resets
      - fixed
    * - 46
-     - The SRAM input flops compute their next access from logic that the core reset clears
-       asynchronously. A reset that reaches that logic less than its settling time before an
-       edge can leave a mixed access in the input flops for the macro's next edge.
-     - medium
-     - None in the RTL. The window is given in the plan, section Resets.
-     - Nothing: zero-delay simulation cannot show it, and timing sign-off times only the
-       reset's release
-     - open
+     - The SRAM input flops computed their next access from logic that the core reset cleared
+       asynchronously. With the reset reaching the write-back queue's control flops after its
+       STATE words, the stream table's input flops took a write of 0 to a live stream's STATE
+       word at the edge after the assertion, and the stream went on from sequence 0 after the
+       reset. The in-flight table (a whole-word write at the sweep's address) and the route
+       table (a write with a cleared index or word) had the same race.
+     - high
+     - Each level's ``core_reset`` holds the SRAM inputs from the second edge after the
+       assertion (``mem_reset``) and clears every other flop only just after that edge
+       (``logic_reset``). The raw reset drives only the lane handshakes, ``irq``, ``tc_valid``,
+       the AXI domain's copy and the partitions' reset pins (plan, section Resets).
+     - ``make sram-fanin``: no flop in the ``clk`` fan-in of the 14 SRAMs' inputs is cleared
+       asynchronously by the core reset (2,352 flop cells). It fails on the RTL before the fix
+       (2,302 of 2,376) and on a copy with route check's logic on the raw reset (``make
+       sram-fanin-test``)
+     - fixed
    * - 47
      - The clock trunk rule and the trunk check started from the ``clk`` port alone and
        stopped at a partition's ``clk`` pin, so the top's branch to the partitions

@@ -858,7 +858,9 @@ asserted asynchronously and released two ``clk`` (or ``axi_aclk``) cycles after 
 Each port engine registers the released core reset in two more flops, so it leaves reset 2
 cycles after the top's own logic, 4 cycles after ``rst_n`` rises. Every ``laneN_rx_ready`` rises
 one cycle after that, 3 cycles after the top's release. Link start, the clears of the port
-engine's tables and its first packet are counted from the port engine's own release.
+engine's tables and its first packet are counted from the port engine's own release. A low
+pulse of ``rst_n`` that spans no rising edge of ``clk`` still resets the core, and the top's
+logic then leaves reset one cycle later.
 
 - While the core is in reset, every ``laneN_rx_ready`` is low, every ``laneN_tx_valid`` is low,
   ``irq`` and ``tc_valid`` are low, and AXI accesses that reach core registers end with SLVERR
@@ -907,7 +909,9 @@ together), and a response comes at the edge from which BVALID or RVALID is high.
      - At edge 4 at the latest
 
 The handshake between the two domains needs ``rst_n`` low for at least 3 ``axi_aclk`` cycles and
-core resets at least 4 ``axi_aclk`` cycles apart. A shorter pulse can let an access started just
+core resets at least 4 ``axi_aclk`` cycles apart. Between two core resets ``rst_n`` must also stay
+high for at least 5 ``clk`` cycles, or a table write in the first cycle after a port engine's
+release can be done in part. A shorter pulse can let an access started just
 after the release execute and still answer SLVERR. Resets closer together can reach an
 ``axi_aclk`` flop unsynchronized.
 

@@ -581,26 +581,45 @@ There are two resets, ``rst_n`` for the core and ``axi_aresetn`` for the AXI
 domain. Both are active low, asserted asynchronously and released through a
 synchronizer of their own domain at the top. The partitions receive the
 synchronized core reset and register it once more in a synchronizer of their
-own (two flops with asynchronous assertion, bypassed by ``test_mode``), whose
-output drives every partition flop. In run trial-1 the partition reset pin
-drove about 7,000 flops directly and missed recovery by 2.6 ns.
+own (two flops with asynchronous assertion, bypassed by ``test_mode``), so no
+partition flop but the synchronizer's takes the reset pin. In run trial-1 the
+partition reset pin drove about 7,000 flops directly and missed recovery by 2.6 ns.
 
-The flops that drive an SRAM's inputs are the exception. They take a
-synchronous reset from ``mem_reset``, which samples the core reset in two
-flops and releases with it, so that no macro input changes between rising
-edges of ``clk``. An asynchronous clear in the cycle before an access would
-reach the enable, address and data flops at different times, and the macro
-could then write a cleared address (stream 0's CONFIG word) or a partly
-cleared word, or take the in-flight table's valid-bit clear as a
-whole-word write of zeros. An access already in the input flops when the
-reset asserts is done whole. Until the synchronous reset takes them,
-two edges later, the flops load what the logic in reset asks for: reads,
-or the first writes of the clear sweeps, which write what the sweeps write
-anyway. The next access is still computed from logic that the reset
-clears asynchronously, so a reset that reaches that logic less than its
-settling time before an edge can leave a mixed access in the input flops
-for the macro's next edge. Zero-delay simulation cannot show that window,
-and no check of ours bounds it.
+Each level's ``core_reset`` turns its synchronized core reset into three resets. The raw
+one, asserted asynchronously, reaches only the pins that must drop at once (``laneN_rx_ready``,
+``laneN_tx_valid``, ``irq`` and ``tc_valid``, each through an AND gate), the copy that the
+AXI domain samples and, at the top, the partitions' reset pins. ``mem_reset`` is a synchronous reset of the flops that drive an SRAM's
+inputs. ``logic_reset`` is the asynchronous reset of every other flop, but it asserts only at a
+rising edge of ``clk``. We number the edges from the first after ``rst_n`` falls (edge 1).
+
+- ``mem_reset`` is the core reset sampled once, so it holds every SRAM input idle from edge 2.
+- ``logic_reset`` follows it one edge later and clears the logic just after edge 2.
+- Both release together with the core reset, so the first access after a reset is not lost.
+  A core reset that ends at edge 2, from an ``rst_n`` pulse that spans no edge, still keeps the
+  top's logic in reset for one cycle, and that logic then leaves reset one cycle after the core
+  reset does.
+
+An asynchronous clear of the logic would reach the enable, address and data paths of a macro
+at different times, and the input flops could take a mixed access at the next edge. A STATE
+write-back could then write a cleared word or land in another stream's entry, the in-flight
+table's valid-bit clear could become a whole-word write that changes a tag's generation, and
+a route table write could be done in part. With the resets above, the only access that a
+macro performs after the reset asserts is the one loaded at edge 1. The logic computed it
+before anything was cleared, so it is whole. Edge 2 and every edge up to the release load no
+access, and the logic is cleared only while its result cannot reach a macro. The same holds
+across the boundary: a level's logic clears one edge after its own SRAM inputs are held, and
+the two levels' sampling flops can differ by one edge, so neither level's clear reaches the
+other's macros before they are held.
+
+The first sampling flop is the only synchronizer stage on this path, and its output has
+most of a cycle to settle before the second flop and the SRAM input flops sample it. Until
+edge 2 the logic runs on. The lanes already see the handshakes low, so it can take a held
+receive word again or count a word as sent, which the reset then clears. Its only lasting
+effect is the access loaded at edge 1. A core reset that asserts in the cycle after a
+level's release would reach that level's logic through the release path at once. The
+partitions leave reset 4 cycles after ``rst_n`` rises, so the interface specification asks
+for ``rst_n`` to stay high for at least 5 cycles between core resets. ``make sram-fanin`` traces the fan-in of every SRAM input through the flattened RTL
+and fails on any flop in it that the core reset clears asynchronously.
 
 The partitions leave reset 2 cycles after the top's own logic.
 Nothing across the boundary depends on those cycles. Completion and route

@@ -3,7 +3,7 @@ CHECKS_BUILD = $(or $(BUILD),$(CHECKS_ROOT)/build)
 SIGNOFF_RUN_port_engine ?= $(CHECKS_BUILD)/signoff/port_engine
 SIGNOFF_RUN_ntg_top ?= $(CHECKS_BUILD)/signoff/ntg_top
 
-.PHONY: four-state four-state-test scan-shift scan-shift-test sram-edges sram-edges-test
+.PHONY: four-state four-state-test scan-shift scan-shift-test sram-edges sram-edges-test sram-fanin sram-fanin-test
 
 # FOUR-STATE SIMULATION
 four-state:
@@ -23,6 +23,17 @@ sram-edges:
 # the asynchronous core reset.
 sram-edges-test:
 	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh tests/cases/sram_edges/run.sh
+
+# SRAM INPUT FAN-IN
+# No flop that feeds an SRAM input flop on clk may be cleared asynchronously by
+# the core reset, traced through the flattened RTL.
+sram-fanin:
+	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh scripts/sram_fanin.sh
+
+# The check must fail on an RTL copy whose route check logic is on the raw core
+# reset.
+sram-fanin-test:
+	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh tests/cases/sram_fanin/run.sh
 
 # SCAN SHIFT
 # The top's run reads the partition's netlist and chain map, so the levels

@@ -2,6 +2,7 @@
 module pe_gen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,     // SRAM input flops, synchronous
   input  logic [1:0]  port_id,
 
   // scheduler
@@ -252,16 +253,6 @@ module pe_gen (
 
   assign writeback_only = ~grant_register & grant_writeback;
   assign write_data_next = (table_write_data & {64{grant_register}}) | (head_state & {64{writeback_only}});
-
-  // The SRAM input flops take a reset that asserts at an edge, so a core reset never changes a
-  // macro input between edges and a write in flight is done whole.
-  logic mem_rst_n;
-
-  mem_reset u_mem_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .mem_rst_n (mem_rst_n)
-  );
 
   always_ff @(posedge clk) begin
     if (!mem_rst_n) begin

@@ -2,6 +2,7 @@
 module pe_inflight (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,     // SRAM input flops, synchronous
   input  logic [15:0] timeout_limit,
 
   // allocation
@@ -172,16 +173,6 @@ module pe_inflight (
   assign sram_write_mask = {{(63 - VALID_BIT){~sram_clear}}, 1'b1, {VALID_BIT{~sram_clear}}};
 
   assign write_data_next = (writeback_word & {64{grant_writeback}}) | (entry_word & {64{grant_entry}});
-
-  // The SRAM input flops take a reset that asserts at an edge, so a core reset never changes a
-  // macro input between edges and a write in flight is done whole.
-  logic mem_rst_n;
-
-  mem_reset u_mem_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .mem_rst_n (mem_rst_n)
-  );
 
   always_ff @(posedge clk) begin
     if (!mem_rst_n) begin

@@ -2,6 +2,7 @@
 module pe_order (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,     // SRAM input flops, synchronous
   input  logic [1:0]  port_id,
   input  logic        arrival_valid,
   input  logic [40:0] arrival_data,
@@ -135,16 +136,6 @@ module pe_order (
       sweep_done    <= sweep_address == 8'd255;
     end
   end
-
-  // The SRAM input flops take a reset that asserts at an edge, so a core reset never changes a
-  // macro input between edges and a write in flight is done whole.
-  logic mem_rst_n;
-
-  mem_reset u_mem_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .mem_rst_n (mem_rst_n)
-  );
 
   always_ff @(posedge clk) begin
     if (!mem_rst_n) begin

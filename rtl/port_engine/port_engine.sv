@@ -53,15 +53,19 @@ module port_engine #(
 );
 
   // RESET
-  // rst_n from the top reaches only this synchronizer, and its output drives the partition's
-  // flops. The partition therefore leaves reset two cycles after the top's own logic.
+  // rst_n from the top reaches only this synchronizer, so the partition leaves reset two
+  // cycles after the top's own logic. The raw core reset only holds the lane handshakes low.
   logic core_rst_n;
+  logic mem_rst_n;
+  logic logic_rst_n;
 
-  reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  core_reset u_reset_sync (
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (core_rst_n),
+    .mem_rst_n   (mem_rst_n),
+    .logic_rst_n (logic_rst_n)
   );
 
   // INPUT REGISTERS
@@ -75,8 +79,8 @@ module port_engine #(
   logic [5:0]  tc_send_value_q;
   logic [1:0]  port_id_q;      // tied at the top, registered to keep its wire off the header path
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge logic_rst_n) begin
+    if (!logic_rst_n) begin
       cfg_req_q       <= 1'b0;
       cfg_write_q     <= 1'b0;
       cfg_addr_q      <= '0;
@@ -99,17 +103,26 @@ module port_engine #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      lane_rx_ready <= 1'b0;
+  // LANE HANDSHAKES
+  // Both drop with the raw core reset, so the lane neither offers nor takes a word while the
+  // logic waits for its edge-aligned reset.
+  logic rx_ready;
+  logic tx_valid;
+
+  always_ff @(posedge clk or negedge logic_rst_n) begin
+    if (!logic_rst_n) begin
+      rx_ready <= 1'b0;
     end else begin
-      lane_rx_ready <= 1'b1;
+      rx_ready <= 1'b1;
     end
   end
 
+  assign lane_rx_ready = rx_ready & core_rst_n;
+  assign lane_tx_valid = tx_valid & core_rst_n;
+
   // Chain heads for scan stitching
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge logic_rst_n) begin
+    if (!logic_rst_n) begin
       scan_out <= '0;
     end else if (scan_en) begin
       scan_out <= scan_in;
@@ -216,7 +229,7 @@ module port_engine #(
     .NUM_RULES (NUM_RULES)
   ) u_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (logic_rst_n),
     .test_mode        (test_mode),
     .cfg_req          (cfg_req_q),
     .cfg_write        (cfg_write_q),
@@ -255,7 +268,7 @@ module port_engine #(
     .NUM_RULES (NUM_RULES)
   ) u_rules (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (logic_rst_n),
     .test_mode      (test_mode),
     .reg_write      (rule_write),
     .reg_read       (rule_read),
@@ -273,7 +286,7 @@ module port_engine #(
 
   pe_sched u_sched (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (logic_rst_n),
     .test_mode     (test_mode),
     .gen_enable    (gen_enable),
     .budget_ok     (budget_ok),
@@ -288,7 +301,8 @@ module port_engine #(
 
   pe_gen u_gen (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (logic_rst_n),
+    .mem_rst_n        (mem_rst_n),
     .port_id          (port_id_q),
     .pick_valid       (pick_valid),
     .pick_stream      (pick_stream),
@@ -326,7 +340,8 @@ module port_engine #(
 
   pe_inflight u_inflight (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (logic_rst_n),
+    .mem_rst_n        (mem_rst_n),
     .timeout_limit    (timeout_limit),
     .tag_valid        (tag_valid),
     .tag              (tag),
@@ -353,7 +368,7 @@ module port_engine #(
 
   pe_tx u_tx (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (logic_rst_n),
     .push_count         (push_count),
     .push_char0         (push_char0),
     .push_char1         (push_char1),
@@ -375,7 +390,7 @@ module port_engine #(
     .tc_send            (tc_send_q),
     .tc_send_value      (tc_send_value_q),
     .lane_tx_ready      (lane_tx_ready),
-    .lane_tx_valid      (lane_tx_valid),
+    .lane_tx_valid      (tx_valid),
     .lane_tx_data       (lane_tx_data),
     .lane_tx_ctrl       (lane_tx_ctrl),
     .link_running       (link_running),
@@ -392,7 +407,7 @@ module port_engine #(
 
   pe_rx u_rx (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (logic_rst_n),
     .lane_rx_valid (lane_rx_valid),
     .lane_rx_data  (lane_rx_data),
     .lane_rx_ctrl  (lane_rx_ctrl),
@@ -418,7 +433,7 @@ module port_engine #(
 
   pe_check u_check (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (logic_rst_n),
     .test_mode        (test_mode),
     .char_valid       (char_valid),
     .char_data        (char_data),
@@ -438,7 +453,8 @@ module port_engine #(
 
   pe_order u_order (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (logic_rst_n),
+    .mem_rst_n      (mem_rst_n),
     .port_id        (port_id_q),
     .arrival_valid  (arrival_valid),
     .arrival_data   (arrival_data),
@@ -456,8 +472,8 @@ module port_engine #(
   );
 
   // STATISTICS AND TIME-CODE OUTPUTS
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge logic_rst_n) begin
+    if (!logic_rst_n) begin
       stat_event    <= '0;
       stat_tx_chars <= '0;
       stat_rx_chars <= '0;

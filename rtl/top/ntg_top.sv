@@ -70,6 +70,8 @@ module ntg_top (
 );
 
   logic         core_rst_n;
+  logic         mem_rst_n;
+  logic         logic_rst_n;
   logic         axi_rst_n;
   logic [1:0]   core_hold;
   logic         core_alive;
@@ -133,13 +135,17 @@ module ntg_top (
   logic [63:0]  stat_value;
   logic [3:0]   route_error;
   logic [3:0]   tc_error;
+  logic         tc_valid_level;
+  logic         irq_level;
 
   // RESETS
-  reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  core_reset u_core_reset (
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (core_rst_n),
+    .mem_rst_n   (mem_rst_n),
+    .logic_rst_n (logic_rst_n)
   );
 
   reset_sync u_axi_reset (
@@ -172,7 +178,7 @@ module ntg_top (
     .RESET_VALUE (1'b1)
   ) u_axi_to_core (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (logic_rst_n),
     .d     (axi_rst_n),
     .q     (request_rst_n)
   );
@@ -214,7 +220,7 @@ module ntg_top (
 
   top_regs u_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (logic_rst_n),
     .axi_rst_n        (axi_rst_n),
     .request_rst_n    (request_rst_n),
     .request_toggle   (request_toggle),
@@ -258,7 +264,7 @@ module ntg_top (
   // SHARED UNITS
   cpl_xbar u_xbar (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (logic_rst_n),
     .test_mode      (test_mode),
     .cpl_out_valid  (cpl_out_valid),
     .cpl_out_data   (cpl_out_data),
@@ -270,7 +276,8 @@ module ntg_top (
 
   route_check u_route (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (logic_rst_n),
+    .mem_rst_n     (mem_rst_n),
     .route_valid   (route_valid),
     .route_stream  (route_stream),
     .route_credit  (route_credit),
@@ -286,7 +293,8 @@ module ntg_top (
 
   stats u_stats (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (logic_rst_n),
+    .mem_rst_n     (mem_rst_n),
     .stat_event    (stat_event),
     .stat_tx_chars (stat_tx_chars),
     .stat_rx_chars (stat_rx_chars),
@@ -301,7 +309,7 @@ module ntg_top (
 
   timecode u_timecode (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (logic_rst_n),
     .tc_enable     (tc_enable),
     .tc_source     (tc_source),
     .tc_master     (tc_master),
@@ -309,7 +317,7 @@ module ntg_top (
     .tc_bound      (tc_bound),
     .tc_tick       (tc_tick),
     .tc_time       (tc_time),
-    .tc_valid      (tc_valid),
+    .tc_valid      (tc_valid_level),
     .tc_send       (tc_send),
     .tc_send_value (tc_send_value),
     .tc_recv       (tc_recv),
@@ -319,7 +327,7 @@ module ntg_top (
 
   irq_ctrl u_irq (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (logic_rst_n),
     .port_irq     (port_irq),
     .route_error  (route_error),
     .tc_error     (tc_error),
@@ -328,8 +336,12 @@ module ntg_top (
     .write_data   (irq_write_data),
     .status       (irq_status),
     .enable       (irq_enable),
-    .irq          (irq)
+    .irq          (irq_level)
   );
+
+  // Both outputs drop with the raw core reset, ahead of the logic's edge-aligned reset
+  assign tc_valid = tc_valid_level & core_rst_n;
+  assign irq      = irq_level & core_rst_n;
 
   // SCAN
   // The top's own flops are stitched in between partition 3 and scan_out after placement.

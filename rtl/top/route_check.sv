@@ -2,6 +2,7 @@
 module route_check (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,     // SRAM input flops, synchronous
 
   input  logic [3:0]  route_valid,
   input  logic [31:0] route_stream,         // port p in bits 8p+7:8p
@@ -132,16 +133,6 @@ module route_check (
       access_port   <= lookup_port;
     end
   end
-
-  // The SRAM input flops take a reset that asserts at an edge, so a core reset never changes a
-  // macro input between edges and a write in flight is done whole.
-  logic mem_rst_n;
-
-  mem_reset u_mem_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .mem_rst_n (mem_rst_n)
-  );
 
   always_ff @(posedge clk) begin
     if (!mem_rst_n) begin

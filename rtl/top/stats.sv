@@ -2,6 +2,7 @@
 module stats (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,     // SRAM input flops, synchronous
 
   input  logic [79:0] stat_event,           // port p in bits 20p+19:20p
   input  logic [7:0]  stat_tx_chars,        // port p in bits 2p+1:2p
@@ -194,16 +195,6 @@ module stats (
   end
 
   // SRAM INPUTS
-  // The SRAM input flops take a reset that asserts at an edge, so a core reset never changes a
-  // macro input between edges and a write in flight is done whole.
-  logic mem_rst_n;
-
-  mem_reset u_mem_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .mem_rst_n (mem_rst_n)
-  );
-
   always_ff @(posedge clk) begin
     if (!mem_rst_n) begin
       sram_enable  <= 1'b0;
