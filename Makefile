@@ -30,7 +30,7 @@ early: place-port_engine synth-ntg_top abstract-port_engine
 	signoff run signoff/port_engine.toml --early build/port_engine/placed.odb -j $(SIGNOFF_JOBS) --out build/signoff/early_port_engine
 	signoff run signoff/ntg_top.toml --early build/ntg_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_ntg_top
 
-ci: test mutants four-state sram-edges sram-fanin sram-fanin-test check-antennas-test place-port_engine check-floorplan
+ci: test mutants four-state four-state-test sram-edges sram-fanin sram-fanin-test check-antennas-test place-port_engine check-floorplan
 	$(MAKE) PARTITION_SOURCE=abstract early
 
 # SIGN-OFF

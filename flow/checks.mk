@@ -9,7 +9,7 @@ SIGNOFF_RUN_ntg_top ?= $(CHECKS_BUILD)/signoff/ntg_top
 four-state:
 	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh scripts/four_state.sh
 
-# The check must fail on an RTL copy whose transmit credit has no reset.
+# The check must fail on an RTL copy whose route credits have no reset.
 four-state-test:
 	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh tests/cases/four_state/run.sh
 

@@ -11,6 +11,7 @@ module four_state_tb;
   logic        rst_n = 1'bx;
   logic        axi_aresetn = 1'bx;
   logic        checking = 1'b0;
+  logic        boundary_checking = 1'b0;
   int          failures = 0;
   int          cycle = 0;
 
@@ -254,7 +255,10 @@ module four_state_tb;
       known("tc_valid", tc_valid);
       known("irq", irq);
 
-      // Partition outputs as the top sees them
+    end
+
+    // Partition outputs as the top sees them
+    if (boundary_checking) begin
       known("cfg_ack", dut.cfg_ack);
       known("cpl_out_valid", dut.cpl_out_valid);
       known("cpl_in_credit", dut.cpl_in_credit);
@@ -360,7 +364,12 @@ module four_state_tb;
     axi_aresetn = 1'b0;
     @(negedge clk);
     checking = 1'b1;
-    repeat (20) @(negedge clk);
+
+    // The logic takes its reset just after the second rising edge, the pins at once
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    boundary_checking = 1'b1;
+    repeat (17) @(negedge clk);
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
     repeat (10) @(negedge clk);

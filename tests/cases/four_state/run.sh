@@ -23,7 +23,7 @@ check_case() {
         echo "$case: missing $expected"; exit 1; }
 }
 
-# Transmit credit with no reset is unknown from power-up, and the first FCT
-# makes the transmitter's valid unknown.
-check_case credit_without_reset "lane0_tx_valid is unknown"
+# Route credits with no reset are unknown from power-up, and the first
+# arrival makes the completion and route requests unknown.
+check_case route_credit_without_reset "cpl_out_valid is unknown"
 echo "four_state failed every bad RTL copy as it must"

@@ -34,11 +34,14 @@ Since release 1.0 the design has had these changes, all in the new layout:
   started in the free slot after another packet's end marker, where its path and stream bytes
   went out and the next packet was spliced on with no disconnect. Its disconnect now goes out
   alone and nothing of the packet is sent (`test=disconnect_zero`).
-- **SRAM inputs at a core reset (RTL).** The flops that drive every SRAM's inputs take a reset
-  that asserts at a clock edge, so a core reset never changes a macro input between edges and an
-  access already in those flops is done whole (plan, section Resets, which also gives the window
-  that remains). `make sram-edges` runs the bench with a checker on all 14 SRAMs and core resets
-  between edges (`test=reset_race`).
+- **SRAM accesses at a core reset (RTL).** The flops that drive every SRAM's inputs take a
+  synchronous reset that holds them idle from the second clock edge after the core reset
+  asserts, and every other flop is cleared only just after that edge. No macro input changes
+  between edges, and no access is computed from partly cleared logic, so the one access that a
+  macro performs after the assertion is whole (plan, section Resets). `make sram-edges` runs the
+  bench with a checker on all 14 SRAMs and core resets between edges (`test=reset_race`), and
+  `make sram-fanin` finds no flop in the SRAM inputs' fan-in that the core reset clears
+  asynchronously.
 - **Clock trunks from every root.** The trunk rule and the trunk check start from each clock
   root (`clk` and `axi_aclk` at the top), and a net is trunk when a clock gate or a partition's
   `clk` pin is reached from it, so the top's branch to the partitions is routed and checked as
@@ -183,8 +186,11 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for the protocol models (`apt-get i
 | `make check-floorplan-test` | shows that check failing on three bad databases |
 | `make model` | runs the Murphi models (outside CI) |
 | `make four-state` | the short four-state simulation of the RTL (Icarus) |
+| `make four-state-test` | shows that check failing on a copy of the RTL whose route credits have no reset |
 | `make sram-edges` | the bench's core-reset runs with a checker on every SRAM that fails on an input changing between clock edges (Verilator) |
 | `make sram-edges-test` | shows that check failing on a copy of the RTL whose route table input flops are cleared asynchronously |
+| `make sram-fanin` | traces the `clk` fan-in of every SRAM input through the flattened RTL (Yosys) and fails on a flop in it that the core reset clears asynchronously |
+| `make sram-fanin-test` | shows that check failing on a copy of the RTL whose route check logic takes the raw core reset |
 | `make scan-shift` | shifts a pattern through every chain of both placed levels |
 | `make scan-shift-test` | runs `make scan-shift`, then shows that check failing on a partition netlist with two scan inputs swapped, on four broken copies of the placed top and on a step out of time |
 | `make route-port_engine` | clock tree, routing, repair on extracted wires, slew ECO, views and GDS of the partition |
@@ -214,7 +220,7 @@ changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | long-life grade script, synthesis settings and the Tcl stages |
 | `eco/` | the antenna ECO on release 1.0's top, outside the build (it runs at commit 4b6a4ca) |
-| `scripts/` | the project's own checks: floorplan, trunks, scan shift, four-state, flat timing |
+| `scripts/` | the project's own checks: floorplan, trunks, scan shift, four-state, SRAM edges and fan-in, flat timing |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, design review, models, integration notes |
 | `runs/` | run table, run records and layout pictures |
