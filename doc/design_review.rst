@@ -678,8 +678,9 @@ levels.
        the AXI domain's copy and the partitions' reset pins (plan, section Resets).
      - ``make sram-fanin``: no flop in the ``clk`` fan-in of the 14 SRAMs' inputs is cleared
        asynchronously by the core reset (2,352 flop cells). It fails on the RTL before the fix
-       (2,302 of 2,376) and on a copy with route check's logic on the raw reset (``make
-       sram-fanin-test``)
+       (2,302 of 2,376), on a copy with route check's logic on the raw reset and on one whose
+       ``logic_reset`` is the raw reset (``make sram-fanin-test``). The bench cannot tell the
+       last apart, and the top's sign-off draws it as a mutant that survives
      - fixed
    * - 47
      - The clock trunk rule and the trunk check started from the ``clk`` port alone and

@@ -14,12 +14,11 @@ them from the RTL in a clean checkout of that commit: SIGNOFF PASS, and again wi
 checks (see Open items), and a level with an open item is not signed off. The figures in these
 notes come from run release-1.0 unless another run is named.
 
-Release 1.0 has three faults that are fixed in the RTL and flow since: a disconnect rule with
+Release 1.0 has four faults that are fixed in the RTL and flow since: a disconnect rule with
 PARAM 0 can splice two packets, a core reset between clock edges can change an SRAM's inputs
-between edges, and the top's clock branch to the partitions is not routed as trunk (design
-review, rows 44 to 48). Both levels were laid out again with the fixes (runs signoff-8 and
-signoff-9). That layout is not signed off: sign-off gives SIGNOFF OPEN at both levels, on the
-partition's mutants, and the project's trunk check and stricter antenna reading fail its top.
+between edges, a core reset can leave an SRAM access computed from partly cleared logic, and
+the top's clock branch to the partitions is not routed as trunk (design review, rows 44 to 48).
+No layout with all four fixes is signed off (see the README for the runs and their state).
 These notes describe release 1.0 until a new layout is signed off.
 
 Pins

@@ -99,9 +99,27 @@ def main(path):
         return bits
 
     # A bit follows the core reset asynchronously when it reaches rst_n
-    # through logic and asynchronous flop controls only. The outputs of each
-    # core_reset instance assert at an edge by construction.
+    # through logic and asynchronous flop controls only, and not through an
+    # AND whose other input changes only at edges.
     async_cache = {}
+
+    def edge_only(bit, visiting):
+        if not isinstance(bit, int):
+            return True
+        if bit in port_of:
+            return False
+        if bit not in driver or bit in visiting:
+            return True
+        cell_name, _ = driver[bit]
+        cell = cells[cell_name]
+        if is_flop(cell):
+            return not any(pin in cell["connections"] for pin in FLOP_ASYNC)
+        if is_macro(cell):
+            return True
+        visiting.add(bit)
+        result = all(edge_only(b, visiting) for b in inputs_of(cell_name))
+        visiting.discard(bit)
+        return result
 
     def follows_reset(bit, visiting):
         if not isinstance(bit, int):
@@ -109,9 +127,6 @@ def main(path):
         if bit in async_cache:
             return async_cache[bit]
         if bit in visiting:
-            return False
-        if bit in controller_bits:
-            async_cache[bit] = False
             return False
         if bit in port_of:
             result = port_of[bit] == RESET_PORT
@@ -128,6 +143,10 @@ def main(path):
         elif is_flop(cell):
             result = any(follows_reset(b, visiting) for pin in FLOP_ASYNC
                          for b in cell["connections"].get(pin, []))
+        elif cell["type"] in ("$and", "$logic_and") and len(cell["connections"]["A"]) == 1:
+            first, second = cell["connections"]["A"][0], cell["connections"]["B"][0]
+            result = ((follows_reset(first, visiting) and not edge_only(second, set()))
+                      or (follows_reset(second, visiting) and not edge_only(first, set())))
         else:
             result = any(follows_reset(b, visiting) for b in inputs_of(cell_name))
         visiting.discard(bit)
@@ -136,6 +155,16 @@ def main(path):
         return result
 
     sys.setrecursionlimit(100000)
+
+    # CORE_RESET OUTPUTS
+    # Each must not follow the core reset. They see it only through held_q,
+    # which is 0 except in the cycle after a release.
+    controllers_bad = []
+    for name, net in top["netnames"].items():
+        parts = name.split(".")
+        if len(parts) >= 2 and parts[-1] in CONTROLLER_OUTPUTS and parts[-2] in ("u_core_reset", "u_reset_sync"):
+            if follows_reset(net["bits"][0], set()):
+                controllers_bad.append(name)
 
     # FAN-IN OF THE MACRO INPUTS
     macros = [name for name, cell in cells.items() if is_macro(cell)]
@@ -191,8 +220,14 @@ def main(path):
     print(f"macros {len(macros)}, core_reset outputs {len(controller_bits)} bits")
     print(f"fan-in flop cells {len(flops)} ({width} bits) on {CLOCK}, "
           f"{len(foreign)} cells of other clocks where the trace stops")
+    for name in controllers_bad:
+        print(f"core_reset output that follows the core reset ungated: {name}")
     for name in bad:
         print(f"cleared asynchronously by the core reset: {name}")
+    if controllers_bad:
+        print(f"SRAM FANIN FAIL: {len(controllers_bad)} core_reset outputs follow the core reset "
+              "without a gating flop")
+        sys.exit(1)
     if bad:
         print(f"SRAM FANIN FAIL: {len(bad)} of {len(flops)} flop cells in the fan-in of the SRAM inputs "
               "are cleared asynchronously by the core reset")

@@ -190,7 +190,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for the protocol models (`apt-get i
 | `make sram-edges` | the bench's core-reset runs with a checker on every SRAM that fails on an input changing between clock edges (Verilator) |
 | `make sram-edges-test` | shows that check failing on a copy of the RTL whose route table input flops are cleared asynchronously |
 | `make sram-fanin` | traces the `clk` fan-in of every SRAM input through the flattened RTL (Yosys) and fails on a flop in it that the core reset clears asynchronously |
-| `make sram-fanin-test` | shows that check failing on a copy of the RTL whose route check logic takes the raw core reset |
+| `make sram-fanin-test` | shows that check failing on a copy of the RTL whose route check logic takes the raw core reset, and on one whose logic reset is the raw core reset |
 | `make scan-shift` | shifts a pattern through every chain of both placed levels |
 | `make scan-shift-test` | runs `make scan-shift`, then shows that check failing on a partition netlist with two scan inputs swapped, on four broken copies of the placed top and on a step out of time |
 | `make route-port_engine` | clock tree, routing, repair on extracted wires, slew ECO, views and GDS of the partition |
