@@ -513,7 +513,7 @@ three runs with the true RTL's. No proof tool was run on them.
    * - 37
      - ``pe_gen`` leaves ``emit_have_low`` at 1 after a word whose first slot
        carries a payload byte and whose second none (``pe_gen.sv`` line
-       824).
+       815).
      - none
      - None needed. That branch runs only for a word that is not the
        packet's last, which happens only when a disconnect rule's PARAM lies
@@ -740,3 +740,29 @@ levels.
        global router took no rule off. ``make check-trunks`` on the final top finds every trunk
        net routed and with its rule
      - fixed
+   * - 52
+     - Mutants of the top drawn on the RTL with ``core_reset`` that its bench does not catch
+       and that no earlier row covers: ``pe_gen``'s divide phase decode (mutant 94, port 1)
+       clears the remainder while preparation is idle instead of at fetch, so a disconnect
+       during a divide rebuilds a packet with the wrong corrupt position or truncation length;
+       record 2 of ``pe_gen``'s write-back queue held as queued at a disconnect (mutant 95)
+       abandons a packet that had nothing in the output register instead of sending it again
+       with the same tag; ``pe_sched``'s re-arm condition at 1 for stream 28 (mutant 108) never
+       picks that stream again after its first packet with a non-zero GAP.
+     - medium
+     - None yet. Each breaks a rule of the interface specification (Injection; Link start,
+       disconnect and restart; Generation) that a test with a disconnect during an injected
+       packet on port 1, a disconnect with a packet held for credit, or a non-zero GAP on
+       another port than port 0 would show. The stimuli are known from reading the RTL and
+       the mutated netlist and have not been run.
+     - The mutants check (survivors; the top catches 26 of 30 and 16 of 20 in control logic)
+     - open
+   * - 53
+     - ``pe_inflight``'s age bit 4 at 0 (mutant 30 of the top, port 0) makes the walker miss a
+       timeout at one visit and count it about 1,024 cycles later.
+     - low
+     - None. The count still falls within the interface specification's bound of
+       ``PE_TIMEOUT`` plus 8,192 cycles, and the specification does not say when the walker
+       visits a tag, so no test at the pins can fail it without a tighter rule there.
+     - The mutants check (survivor)
+     - not caught
