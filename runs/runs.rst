@@ -658,9 +658,22 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (deck and routing pass)
 
+   * - signoff-10
+     - 2ddcd4a (RTL of 16aa664)
+     - port_engine
+     - from synthesis in an empty build folder with the edge-aligned core reset: trunks, route, repair and ECO with router DRC 0 (stages to final listed in the record)
+     - 30,878 synthesized
+     - not recorded
+     - not recorded
+     - +0.172 (repaired)
+     - 0
+     - +0.100 (repaired)
+     - 0
+     - 0 (router)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
 :doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
-:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`, :doc:`signoff-9`.
+:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`, :doc:`signoff-9`, :doc:`signoff-10`.

@@ -10,13 +10,13 @@ registers. Each partition has three SRAMs and the top two, 14 in all.
 
 ![ntg_top as routed in run signoff-9: the top's units and two SRAMs in the north strip, four port_engine partitions along the south edge](runs/images/signoff-9_ntg_top_routed.png)
 
-**Not signed off.** The RTL and flow were repaired after release 1.0, and both levels were laid
-out again from the RTL in a clean clone with an empty build folder (runs
-[signoff-8](runs/signoff-8.rst) and [signoff-9](runs/signoff-9.rst)). Sign-off gives SIGNOFF OPEN
-at both levels. The partition passes 29 checks and is open on `mutants` (25 of 30 caught against
-a bar of 26, with a new survivor that changes only an SRAM's pins during a core reset). The top
-passes all 29 checks of its own and is open on `levels`, because its partition is open. Flat and
-boundary timing pass. Two of the project's own checks fail: the trunk check fails the top on 12
+**Not signed off.** The core reset was changed after the layout of runs
+[signoff-8](runs/signoff-8.rst) and [signoff-9](runs/signoff-9.rst): the logic of both levels
+is now cleared only just after a clock edge, while every SRAM's inputs are held (see below).
+No layout of this RTL is complete. Run [signoff-10](runs/signoff-10.rst) lays out both levels
+again from it; the figures below are still those of signoff-8 and signoff-9, which have the
+earlier reset. That layout gave SIGNOFF OPEN at both levels: the partition on `mutants` (25 of
+30 against a bar of 26), the top on `levels` only. The project's trunk check fails its top on 12
 short Metal4 wires at 0.20 um where the trunk meets each partition's `clk` pin, and the stricter
 antenna reading fails both levels just over its limit, at 216.5 and 200.6 against 200 (see Open
 items).
@@ -28,7 +28,8 @@ fixed below. The antenna ECO on its top (`eco/`, runs trial-22 to trial-24) is n
 build. It runs at commit 4b6a4ca, where `make eco-ntg_top` builds it and
 `make signoff-ntg_top_eco` signs it off.
 
-Since release 1.0 the design has had these changes, all in the new layout:
+Since release 1.0 the design has had these changes. All but the last core reset change are in
+the layout of signoff-8 and signoff-9.
 
 - **Disconnect at character 0 (RTL).** A packet whose disconnect rule has PARAM 0 is no longer
   started in the free slot after another packet's end marker, where its path and stream bytes
@@ -55,10 +56,11 @@ Since release 1.0 the design has had these changes, all in the new layout:
   before global routing, joined by its own wires, for the gates behind pins that also collect
   the top's metal.
 
-**RTL freeze: commit 56351f0.** The RTL has changed twice since: in the top's scan wiring
-(commit ffec2da, before release 1.0) and in the repairs above (commit 636a243). The bench passes all twelve runs on it, coverage reaches 99.6% of lines
-and 98.8% of branches at the top, and the top's mutants catch 28 of 30 (release-1.0; `.ci/run`
-also passes at b972e8a in a clean clone with an empty HOME), and the outline was derived from the frozen RTL's measured
+**RTL freeze: commit 56351f0.** The RTL has changed three times since: in the top's scan wiring
+(commit ffec2da, before release 1.0), in the repairs above (commit 636a243) and in the core
+reset (commit 16aa664). The bench passes all twelve runs on the current RTL, coverage reaches
+99.7% of lines and 99.1% of branches at the top, and the top's mutants catch 26 of 30 and 16 of
+20 in control logic (`.ci/run` on a clean clone of 2ddcd4a with an empty HOME). The outline was derived from the frozen RTL's measured
 area: partition 1,357.44 x 1,557.36 um, as the Jackfruit-NTG specification derives it in its
 section Floorplan. The die was declared at 5,599.68 x 1,890.00 um at the freeze. Its top strip
 has since grown from 72 to 96 rows, because the top's detailed route did not converge in the
@@ -93,6 +95,12 @@ derates unless stated.
 A level with an open item is not signed off. Open items stand in `signoff/pending` with their
 figures:
 
+- **Layout of the current RTL** (run [signoff-10](runs/signoff-10.rst)). The edge-aligned core
+  reset changes every stage of both levels. The partition was built again from synthesis and
+  its repair and ECO stages end with router DRC 0 and positive slack; its final stage,
+  sign-off, the top's back end and the top's sign-off had not finished when this was written.
+  The pending rows below are signoff-8's and signoff-9's, on the earlier reset.
+
 - **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails the top's
   final database on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
   three on each `clk_partition_u_port` net where it meets its partition's `clk` pin (a Metal4
@@ -120,10 +128,12 @@ Other notes:
   on the new RTL at both levels, and together they take 47 to 58 s, over sign-off's guideline of
   40 s. Sign-off's bench may not bind into the design, so the SRAM edge checker runs in
   `make sram-edges` and not in sign-off, where `test=reset_race` checks only what survives the
-  resets. In the top's sign-off the mutants catch 27 of 30 and 17 of 20 in control logic
-  (signoff-9), within both bars. Of the three survivors, two are
-  release 1.0's (design review, rows 36 and 37) and one holds the statistics table's SRAM input
-  reset off, which changes only the SRAM's pins during a reset (row 50). The partition's bench of its own
+  resets. On the current RTL the top's mutants catch 26 of 30 and 16 of 20 in control logic,
+  within both bars (CI on 2ddcd4a). Of the eight survivors, one takes the logic's reset from the
+  raw core reset, which `make sram-fanin-test` fails and the bench cannot see; three are of the
+  kinds in design review rows 36, 37 and 40; three break a rule of the interface specification
+  with a stimulus that the bench does not yet apply (row 52, open); and one stays within the
+  timeout bound that the specification gives (row 53). The partition's bench of its own
   (`tb/port_engine_tb.sv`, an extra bench of its sign-off) catches a STREAM_HI write taking its
   data a cycle late, which the top cannot show; an extra bench is not counted at a release. Of
   the partition's five survivors, four are resets never read before a write or an SRAM read
