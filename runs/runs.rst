@@ -661,13 +661,13 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
    * - signoff-10
      - 2ddcd4a (RTL of 16aa664)
      - port_engine
-     - from synthesis in an empty build folder with the edge-aligned core reset: trunks, route, repair and ECO with router DRC 0 (stages to final listed in the record)
+     - from synthesis in an empty build folder with the edge-aligned core reset: trunks, route, repair, ECO and final with router DRC 0; sign-off not finished at the time of the record
      - 30,878 synthesized
      - not recorded
-     - not recorded
-     - +0.172 (repaired)
+     - 56.4%
+     - +0.171 (final)
      - 0
-     - +0.100 (repaired)
+     - +0.102 slow, +0.050 fast (final)
      - 0
      - 0 (router)
 

@@ -37,13 +37,13 @@ Partition
 The synthesis reports count 30,878 cells for the partition and 18,477 for the top, against
 30,850 and 18,538 in signoff-8's reports. The stages to the repair:
 
-=====================  ==========  ==========  ==========  ==========  ==========
-Stage                  cts         groute      routed      repaired    eco
-=====================  ==========  ==========  ==========  ==========  ==========
-Setup WNS, slow (ns)   +0.190      +0.101      -0.475      +0.172      +0.172
-Hold WNS, slow (ns)    +0.070      +0.092      -0.028      +0.100      +0.102
-Hold WNS, fast (ns)    +0.040      -0.114      -0.172      +0.026      +0.028
-=====================  ==========  ==========  ==========  ==========  ==========
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+Stage                  cts         groute      routed      repaired    eco         final
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+Setup WNS, slow (ns)   +0.190      +0.101      -0.475      +0.172      +0.172      +0.171
+Hold WNS, slow (ns)    +0.070      +0.092      -0.028      +0.100      +0.102      +0.102
+Hold WNS, fast (ns)    +0.040      -0.114      -0.172      +0.026      +0.028      +0.050
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
 
 ::
 
@@ -56,6 +56,9 @@ Hold WNS, fast (ns)    +0.040      -0.114      -0.172      +0.026      +0.028
     RESULT port_engine eco rerouted_nets 87
     RESULT port_engine eco drc_violations 0
     RESULT port_engine eco_round rerouted_nets 64
+    RESULT port_engine utilization 56.4% (1192985 um2 of cells and macros in 2114023 um2)
+    RESULT port_engine final insertion_slow_ns mean 1.559 min 1.357 max 2.009 skew 0.652 (latest edge, 6820 registers)
+    RESULT port_engine final boundary_insertion_slow_ns 1.515 min 1.464 max 1.648 registers 291
 
 The routed, repaired and ECO columns are read from each stage's extracted wires. The latest clock
 edge after routing (2.003 ns at slow) is 0.245 ns later than signoff-8's final stage, and the
@@ -64,6 +67,9 @@ spread grew from 0.433 to 0.646 ns; which registers make that tail has not been 
 State at the time of writing
 ----------------------------
 
-The partition was in its second ECO round, after which its final stage, GDS and views follow,
-then its sign-off and the top's whole back end from the floorplan on. None of those had run,
-so this record gives no sign-off verdict for either level and no final figures.
+The partition's final stage and GDS were done at 17:00. Its sign-off and the top's back end
+(the partition's timing views, then the top from its floorplan) were started then and had not
+finished when this record was written, so it gives no sign-off verdict for either level.
+Against signoff-8's final partition, setup slack is 0.158 ns lower (+0.171 against +0.329 ns)
+and the clock spread is wider (0.652 against 0.433 ns); the paths behind both have not been
+read.

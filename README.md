@@ -96,9 +96,10 @@ A level with an open item is not signed off. Open items stand in `signoff/pendin
 figures:
 
 - **Layout of the current RTL** (run [signoff-10](runs/signoff-10.rst)). The edge-aligned core
-  reset changes every stage of both levels. The partition was built again from synthesis and
-  its repair and ECO stages end with router DRC 0 and positive slack; its final stage,
-  sign-off, the top's back end and the top's sign-off had not finished when this was written.
+  reset changes every stage of both levels. The partition was built again from synthesis to
+  its final stage and GDS with router DRC 0: setup +0.171 ns, hold +0.102 ns at slow and
+  +0.050 ns at fast, utilization 56.4%. Its sign-off, the top's back end and the top's sign-off
+  had not finished when this was written.
   The pending rows below are signoff-8's and signoff-9's, on the earlier reset.
 
 - **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails the top's
