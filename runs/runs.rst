@@ -661,13 +661,13 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
    * - signoff-10
      - 2ddcd4a (RTL of 16aa664)
      - port_engine
-     - from synthesis in an empty build folder with the edge-aligned core reset: trunks, route, repair, ECO and final with router DRC 0; sign-off not finished at the time of the record
-     - 30,878 synthesized
-     - not recorded
+     - from synthesis in an empty build folder with the edge-aligned core reset, to GDS with router DRC 0; SIGNOFF FAIL: 27 passed, failed electrical (an SRAM read-data net 0.09 fF over 64 fF) and record (wire length), open on mutants (25 of 30)
+     - 30,875 synthesized
+     - 786,370
      - 56.4%
-     - +0.171 (final)
+     - +0.349
      - 0
-     - +0.102 slow, +0.050 fast (final)
+     - +0.090
      - 0
      - 0 (router)
 

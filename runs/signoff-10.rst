@@ -64,12 +64,68 @@ The routed, repaired and ECO columns are read from each stage's extracted wires.
 edge after routing (2.003 ns at slow) is 0.245 ns later than signoff-8's final stage, and the
 spread grew from 0.433 to 0.646 ns; which registers make that tail has not been read yet.
 
+Partition sign-off
+------------------
+
+Sign-off of the partition (``make signoff-port_engine``, started at 17:00, 58 minutes beside
+the top's back end):
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 660 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_gen/u_stream_table/u_macro/A_DOUT[19] 64.09 fF (at most 64)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_gen/u_stream_table/u_macro/A_DOUT[19] 64.09 fF (at most 64)
+    PASS  slack        42 of 42 items passed, 736 s
+    PASS  clocks       10 of 10 items passed, 1129 s
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 3433 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail wire_length_um: 3.3009e+06, recorded as 3.1e+06 (within 6.2e+04)
+    SIGNOFF FAIL port_engine (not signed off): 27 passed; failed: electrical, record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The crossings and equivalence checks pass with the new reset, and so do bench, gatesim, rtl,
+LVS, antenna and IR. Two checks fail:
+
+- ``electrical``: one read-data net of the stream table's SRAM is 0.09 fF over the pin's
+  64 fF limit. The flow's own extraction showed the same net at its limit after the first ECO
+  round (``extract_eco.log``: ``A_DOUT[19] 0.06 0.06 -0.00 (VIOLATED)``). The second round did
+  not take it, because the SRAM output buffer of the repair stage runs only there, and
+  ``repair_design`` does not buffer a macro's output. The fix is that buffer in the ECO rounds
+  too, which changes the partition from its ECO stage on and the top from its floorplan.
+- ``record``: the wire length is 3.30 m against the 3.10 m that signoff-8 recorded, 6.5% more,
+  outside the check's 2%. Release 1.0's partition had 3.27 m, so signoff-8's figure is the
+  low one. Where the extra wire is has not been read.
+
+==========================  ===========  ===========
+port_engine in sign-off     signoff-8    signoff-10
+==========================  ===========  ===========
+Setup slack, slow (ns)      +0.329       +0.349
+Hold slack (ns)             +0.089       +0.090
+Synthesized cells           30,847       30,875
+Utilization                 56.1%        56.4%
+Wire length (m)             3.10         3.30
+Power (mW)                  32.0         32.0
+Static IR drop              0.04%        0.08%
+Mutants caught, all         25 of 30     25 of 30
+==========================  ===========  ===========
+
+The latest clock edges are on ``u_check``'s arrival queue rows (``g_row[2].row_q[7]`` at
+1.61 ns against a mean of 1.419 ns at slow); port skew passes at 0.192 ns against 0.5 ns.
+
+The mutants catch 25 of 30 and 19 of 20 in control logic, against the bar of 26. The five
+survivors are new draws on the new RTL and have not been analysed:
+``u_inflight.entry_word_tag`` never reset, the in-flight table's read enable during writes (the
+kind in design review row 41), ``core_reset``'s ``held_q`` stuck at 1, the clock gate on the
+wrong edge at ``u_sched.g_deadline[54]`` (row 42) and ``u_gen.emit_copy2`` never reset. With
+``held_q`` at 1 the logic's reset differs only for a core reset shorter than two edges, which
+the partition never receives, since the top's synchronizer stretches every core reset to at
+least four of its edges (argued, not proved).
+
 State at the time of writing
 ----------------------------
 
-The partition's final stage and GDS were done at 17:00. Its sign-off and the top's back end
-(the partition's timing views, then the top from its floorplan) were started then and had not
-finished when this record was written, so it gives no sign-off verdict for either level.
-Against signoff-8's final partition, setup slack is 0.158 ns lower (+0.171 against +0.329 ns)
-and the clock spread is wider (0.652 against 0.433 ns); the paths behind both have not been
-read.
+The top's back end (the partition's timing views, then the top from its floorplan) was in its
+detailed route when this record was written. It was built on the partition above, so the
+electrical fix will rebuild it from its floorplan. No sign-off verdict of the top exists for
+this RTL.

@@ -97,11 +97,13 @@ figures:
 
 - **Layout of the current RTL** (run [signoff-10](runs/signoff-10.rst)). The edge-aligned core
   reset changes every stage of both levels. The partition was built again from synthesis to
-  its final stage and GDS with router DRC 0: setup +0.171 ns, hold +0.102 ns at slow and
-  +0.050 ns at fast, utilization 56.4%. Its sign-off, the top's back end and the top's sign-off
-  had not finished when this was written.
-  The pending rows below are signoff-8's and signoff-9's, on the earlier reset.
-
+  its GDS with router DRC 0, and its sign-off gives SIGNOFF FAIL: setup +0.349 ns, hold
+  +0.090 ns, 32.0 mW, DRC, LVS, crossings and equivalence pass, but one read-data net of the
+  stream table's SRAM is 0.09 fF over its 64 fF limit (`electrical`; the SRAM output buffer
+  runs in the repair stage and not in the ECO rounds), the wire length is 6.5% above the
+  recorded figure (`record`), and the mutants catch 25 of 30 (five new survivors, not yet
+  analysed). The top's back end on that partition had not finished. The pending rows below
+  are signoff-8's and signoff-9's, on the earlier reset.
 - **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails the top's
   final database on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
   three on each `clk_partition_u_port` net where it meets its partition's `clk` pin (a Metal4
