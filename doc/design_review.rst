@@ -564,33 +564,33 @@ mutant as with the true RTL. The check's own proof did not show any of the five 
        sign-off
      - fixed
    * - 39
-     - ``u_inflight.entry_word_tag`` is never reset (``pe_inflight.sv`` line 319).
+     - ``u_inflight.entry_word_tag`` is never reset (``pe_inflight.sv`` line 310).
      - none
-     - None needed. It is read at lines 136, 207 and 339, and each read is qualified by
-       ``entry_pending`` (line 136 directly, lines 207 and 339 through ``grant_entry``, line
-       154). ``entry_pending`` is reset (line 326) and is set only at line 343, in the same
-       branch that writes ``entry_word_tag`` (line 344). A tag left over from before a reset is
+     - None needed. It is read at lines 137, 198 and 330, and each read is qualified by
+       ``entry_pending`` (line 137 directly, lines 198 and 330 through ``grant_entry``, line
+       155). ``entry_pending`` is reset (line 317) and is set only at line 334, in the same
+       branch that writes ``entry_word_tag`` (line 335). A tag left over from before a reset is
        therefore never used.
      - The mutants check (survivor)
      - equivalent
    * - 40
-     - ``u_inflight.decide_valid`` is never reset (``pe_inflight.sv`` line 228).
+     - ``u_inflight.decide_valid`` is never reset (``pe_inflight.sv`` line 219).
      - none
-     - None needed. It has no enable and loads ``data_valid`` at every edge (line 258), and
-       ``data_valid`` is held at 0 in reset (line 234). The in-flight table runs on the
+     - None needed. It has no enable and loads ``data_valid`` at every edge (line 249), and
+       ``data_valid`` is held at 0 in reset (line 225). The in-flight table runs on the
        ungated ``clk``, and the partition's reset synchronizer (``reset_sync.sv`` lines 12 to
        20) keeps the reset low for at least two rising edges, so ``decide_valid`` is 0 before
-       the reset ends. Before the first edge in reset, its loads (lines 135 to 137, 278 to 281
-       and 294) reach only flops held in reset.
+       the reset ends. Before the first edge in reset, its loads (lines 136 to 138, 269 to 272
+       and 285) reach only flops held in reset.
      - The mutants check (survivor)
      - equivalent
    * - 41
      - The in-flight table's read enable stays high during writes (``sram_1024x64.sv`` line 17,
        ``~write`` at 1), and the macro model passes the written word to ``A_DOUT``.
      - none
-     - None needed, for the reason given in row 36. ``decide_word`` (line 262) is used only
+     - None needed, for the reason given in row 36. ``decide_word`` (line 253) is used only
        while ``decide_valid`` is high, two cycles after a retire or walker grant. The grants
-       are one-hot (lines 152 to 156), so the access in between is that read.
+       are one-hot (lines 153 to 157), so the access in between is that read.
      - The mutants check (survivor)
      - equivalent
    * - 42
@@ -608,12 +608,12 @@ mutant as with the true RTL. The check's own proof did not show any of the five 
      - The mutants check (survivor)
      - not caught
    * - 43
-     - ``u_gen.emit_copy2`` is never reset (``pe_gen.sv`` line 774).
+     - ``u_gen.emit_copy2`` is never reset (``pe_gen.sv`` line 765).
      - none
-     - None needed. It is read at lines 616, 642 and 729, qualified by ``emit_has_record`` or
-       ``emit_valid``. Both are reset (lines 776 and 780) and are set only in the
-       ``emit_load`` branch (lines 796 and 810), which writes ``emit_copy2`` in all its arms
-       (lines 803, 806 and 809).
+     - None needed. It is read at lines 607, 633 and 720, qualified by ``emit_has_record`` or
+       ``emit_valid``. Both are reset (lines 767 and 771) and are set only in the
+       ``emit_load`` branch (lines 787 and 801), which writes ``emit_copy2`` in all its arms
+       (lines 794, 797 and 800).
      - The mutants check (survivor)
      - equivalent
 
@@ -766,3 +766,16 @@ levels.
        visits a tag, so no test at the pins can fail it without a tighter rule there.
      - The mutants check (survivor)
      - not caught
+   * - 54
+     - ``core_reset``'s ``held_q`` stuck at 1 (a survivor of the partition's sign-off in
+       signoff-10) lets the logic's reset follow the core reset's release even when that
+       release comes before the logic's reset has asserted.
+     - none
+     - None needed within the top. ``held_q`` matters only for a core reset released before
+       its third edge. The partition's ``rst_n`` is the top's synchronized core reset, low for
+       at least two edges, and the partition's own synchronizer adds two more, so its core
+       reset spans at least four edges and never takes that path (argued, not proved). A
+       pulse that spans no edge, driven straight at the partition's pin, would show it, and
+       neither bench can drive one.
+     - The mutants check (survivor)
+     - equivalent

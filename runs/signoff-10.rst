@@ -114,7 +114,8 @@ The latest clock edges are on ``u_check``'s arrival queue rows (``g_row[2].row_q
 1.61 ns against a mean of 1.419 ns at slow); port skew passes at 0.192 ns against 0.5 ns.
 
 The mutants catch 25 of 30 and 19 of 20 in control logic, against the bar of 26. The five
-survivors are new draws on the new RTL and have not been analysed:
+survivors are new draws on the new RTL. Design review rows 39 to 43 and 54 give the arguments,
+read from the RTL and not proved:
 ``u_inflight.entry_word_tag`` never reset, the in-flight table's read enable during writes (the
 kind in design review row 41), ``core_reset``'s ``held_q`` stuck at 1, the clock gate on the
 wrong edge at ``u_sched.g_deadline[54]`` (row 42) and ``u_gen.emit_copy2`` never reset. With

@@ -101,8 +101,8 @@ figures:
   +0.090 ns, 32.0 mW, DRC, LVS, crossings and equivalence pass, but one read-data net of the
   stream table's SRAM is 0.09 fF over its 64 fF limit (`electrical`; the SRAM output buffer
   runs in the repair stage and not in the ECO rounds), the wire length is 6.5% above the
-  recorded figure (`record`), and the mutants catch 25 of 30 (five new survivors, not yet
-  analysed). The top's back end on that partition had not finished. The pending rows below
+  recorded figure (`record`), and the mutants catch 25 of 30 (five survivors, argued
+  equivalent in design review rows 39 to 43 and 54). The top's back end on that partition had not finished. The pending rows below
   are signoff-8's and signoff-9's, on the earlier reset.
 - **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails the top's
   final database on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
