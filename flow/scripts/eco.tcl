@@ -54,6 +54,36 @@ if {[info exists eco_hold_margin]} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.25
 }
 
+# SRAM OUTPUTS
+# Each round reroutes the nets beside an SRAM's read data, so a read-data
+# net that a round leaves just under the pin's limit can end over it (run
+# signoff-10: A_DOUT[19] of the stream table at 64.09 fF against 64 fF after
+# the second round). Every read-data net above 85% of the limit gets a
+# buffer just below its pin, outside the keepout. The macros are placed R0,
+# with their pins on the bottom edge.
+set sram_cap_limit 64e-15   ;# F, on every output of the SRAM views
+set sram_cap_share 0.85
+set scene [sta::find_scene slow]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set net [get_nets -of_objects $pin]
+        set cap [$net capacitance $scene max]
+        if {$cap < $sram_cap_share * $sram_cap_limit} continue
+        set box [$iterm getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
+            -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+            -location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - $keepout - 4.0}]] \
+            -buffer_name ${eco_stage}_sram_out_buffer -net_name ${eco_stage}_sram_out
+        puts [format "RESULT %s %s sram_output_buffer on %s %.1f fF" $level $eco_stage [get_full_name $pin] [expr {$cap * 1e15}]]
+        incr sram_buffers
+    }
+}
+puts "RESULT $level $eco_stage sram_output_buffers $sram_buffers"
+
 # DETOURED AND LONG NETS
 # repair_design buffers a net along its Steiner tree, so a net whose route
 # detours far from that tree keeps its miss: in run trial-12 u_rules/_4595_
