@@ -810,6 +810,7 @@ module ntg_tb;
     end
     scheduler_gap();
     scheduler_gap_every_stream();
+    scheduler_gap_other_ports();
     finish_run();
   endtask
 
@@ -910,6 +911,80 @@ module ntg_tb;
                        fill_count, fill_stream, last - first, gap_stream, SCHED_GAP, PAIR_FILL_MIN * PAIR_INTERVALS));
     end
     enable_streams(0, 64'h0);
+    wait_idle();
+  endtask
+
+  // GAP ON EVERY STREAM OF PORTS 1 TO 3
+  // All 64 streams of each port send header-only packets at once, with a GAP longer than the 320
+  // cycles that one packet of each takes on the lane. Every stream must then start again about
+  // once per GAP, so a stream that the scheduler stops picking after a gap shows on any port.
+  localparam int WIDE_GAP = 400;
+  localparam int WIDE_STARTS = 4;
+  localparam int WIDE_LATE = 40;        // a start may wait this long for its turn
+
+  task automatic scheduler_gap_other_ports();
+    int from[4][64];
+    int starts;
+    int short_streams;
+    longint limit;
+    longint interval;
+    longint longest;
+    logic [63:0] word;
+
+    for (int p = 1; p < 4; p++)
+      pe_write(p, P_CTRL, CTRL_LINK_EN);
+    wait_idle();
+
+    // CONFIG alone, with STREAM_LO written once for each port, because a STREAM_HI write takes
+    // the staged low half again. Each stream goes on from the STATE that it holds.
+    for (int p = 1; p < 4; p++) begin
+      word = config_word((p + 1) % 4, 0, 0, WIDE_GAP);
+      pe_write(p, P_STREAM_LO, word[31:0]);
+      for (int s = 0; s < 64; s++) begin
+        pe_write(p, P_STREAM_ADDR, 4 * s);
+        pe_write(p, P_STREAM_HI, word[63:32]);
+        from[p][s] = stream_starts[p][s].size();
+      end
+      enable_streams(p, '1);
+    end
+    for (int p = 1; p < 4; p++)
+      generate_on(p);
+
+    // Until every stream has started WIDE_STARTS times
+    limit = now() + WIDE_STARTS * (WIDE_GAP + WIDE_LATE) + 1000;
+    forever begin
+      short_streams = 0;
+      for (int p = 1; p < 4; p++)
+        for (int s = 0; s < 64; s++)
+          if (stream_starts[p][s].size() - from[p][s] < WIDE_STARTS)
+            short_streams++;
+      if (short_streams == 0 || now() > limit)
+        break;
+      cycles(20);
+    end
+    for (int p = 1; p < 4; p++)
+      pe_write(p, P_CTRL, CTRL_LINK_EN);
+
+    for (int p = 1; p < 4; p++) begin
+      longest = 0;
+      for (int s = 0; s < 64; s++) begin
+        starts = stream_starts[p][s].size() - from[p][s];
+        if (starts < WIDE_STARTS)
+          fail($sformatf("scheduler: port %0d sent %0d packets of stream %0d (GAP %0d) beside 63 other streams, expected %0d",
+                         p, starts, s, WIDE_GAP, WIDE_STARTS));
+        for (int i = from[p][s] + 1; i < stream_starts[p][s].size(); i++) begin
+          interval = stream_starts[p][s][i] - stream_starts[p][s][i - 1];
+          if (interval > longest)
+            longest = interval;
+          if (interval < WIDE_GAP - 5 || interval > WIDE_GAP + WIDE_LATE)
+            fail($sformatf("scheduler: port %0d started stream %0d again %0d cycles after its previous packet, GAP is %0d",
+                           p, s, interval, WIDE_GAP));
+        end
+      end
+      $display("scheduler: port %0d, 64 streams at GAP %0d: longest interval %0d cycles", p, WIDE_GAP, longest);
+    end
+    for (int p = 1; p < 4; p++)
+      enable_streams(p, 64'h0);
     wait_idle();
   endtask
 
@@ -1542,7 +1617,84 @@ module ntg_tb;
                      end_times[0].size() - packets, u_router.granted[0]));
     u_router.fct_stop[0] = 1'b0;
     wait_budgets();
+    held_for_credit_at_disconnect();
     finish_run();
+  endtask
+
+  // PACKETS HELD FOR CREDIT AT A DISCONNECT
+  // The router returns no FCTs to port 1 and each round grants one by hand, so port 1 sends one
+  // 64-character packet and holds the next one for credit with nothing of it loaded, while
+  // another waits behind it and a third is prepared. A DISC from the router then ends the round.
+  // All three must be sent again after the quiet with the same tags and entries, so the port
+  // sends its whole budget, every entry retires and none times out. Streams 6 and 7 take turns
+  // with a corrupt and a truncate rule on every packet, and a packet prepared again after the
+  // disconnect must keep its corrupt position or truncation length. Each round moves the held
+  // packet one place further along the port's packet sequence.
+  localparam int HELD_ROUNDS = 8;
+  localparam int HELD_BUDGET = HELD_ROUNDS + 4;
+
+  task automatic held_for_credit_at_disconnect();
+    int counters[3] = '{S_RETIRED, S_TIMEOUT, S_TIMEOUT_INJ};
+    int rise[3] = '{HELD_BUDGET, 0, 0};
+    logic [31:0] count_before[3];
+    logic [31:0] value;
+    int sent;
+    int sent_before;
+
+    // Port 1 starts from zero credit. The timeout is raised so that no held entry expires.
+    wait_idle();
+    pe_write(1, P_TIMEOUT, 32'h4000);
+    u_router.fct_stop[1] = 1'b1;
+    u_router.send_disc(1);
+    cycles(150);
+    stream(1, 6, 3, 54, 0, 0, 16'h0000, 16'h6A6A);
+    stream(1, 7, 3, 60, 0, 0, 16'h0000, 16'h7B7B);
+    rule(1, 0, 6, 6'h3F, MODE_NTH, 1, ACT_CORRUPT, 200);
+    rule(1, 1, 7, 6'h3F, MODE_NTH, 1, ACT_TRUNCATE, 54);
+    enable_streams(1, 64'hC0);
+    foreach (counters[i])
+      read_counter(1, counters[i], count_before[i]);
+    sent = end_times[1].size();
+    generate_on(1, HELD_BUDGET);
+    cycles(100);
+
+    for (int k = 0; k < HELD_ROUNDS; k++) begin
+      sent_before = end_times[1].size();
+      u_sb.generation_waiting[1] = 1;
+      u_router.control_queue[1].push_back(C_FCT);
+      u_router.granted[1] += 64;
+      for (int n = 0; n < 200 && end_times[1].size() == sent_before; n++)
+        @(posedge clk);
+      cycles(20);
+      if (end_times[1].size() != sent_before + 1)
+        fail($sformatf("held for credit, round %0d: port 1 sent %0d packets on one FCT, expected 1", k,
+                       end_times[1].size() - sent_before));
+      u_router.send_disc(1);
+      cycles(150);
+    end
+
+    // Credit flows again and the rest of the budget goes out
+    u_router.fct_stop[1] = 1'b0;
+    wait_budgets();
+    wait_idle();
+    $display("held for credit: port 1 sent %0d packets of a budget of %0d across %0d disconnects",
+             end_times[1].size() - sent, HELD_BUDGET, HELD_ROUNDS);
+    if (end_times[1].size() - sent != HELD_BUDGET)
+      fail($sformatf("held for credit: port 1 sent %0d packets of a budget of %0d, so a packet held at a disconnect was lost",
+                     end_times[1].size() - sent, HELD_BUDGET));
+    foreach (counters[i]) begin
+      read_counter(1, counters[i], value);
+      if (value - count_before[i] != rise[i])
+        fail($sformatf("held for credit: port 1 %s rose by %0d, expected %0d", counter_name(counters[i]),
+                       value - count_before[i], rise[i]));
+    end
+    pe_read(1, P_INFLIGHT, value);
+    if (value != 0)
+      fail($sformatf("held for credit: port 1 PE_INFLIGHT reads %0d with every packet retired, expected 0", value));
+    rule(1, 0, 0, 0, MODE_OFF, 0, ACT_NONE, 0);
+    rule(1, 1, 0, 0, MODE_OFF, 0, ACT_NONE, 0);
+    pe_write(1, P_CTRL, CTRL_LINK_EN);
+    pe_write(1, P_TIMEOUT, 256);
   endtask
 
   // STATISTICS
