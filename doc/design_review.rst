@@ -750,13 +750,16 @@ levels.
        with the same tag; ``pe_sched``'s re-arm condition at 1 for stream 28 (mutant 108) never
        picks that stream again after its first packet with a non-zero GAP.
      - medium
-     - None yet. Each breaks a rule of the interface specification (Injection; Link start,
-       disconnect and restart; Generation) that a test with a disconnect during an injected
-       packet on port 1, a disconnect with a packet held for credit, or a non-zero GAP on
-       another port than port 0 would show. The stimuli are known from reading the RTL and
-       the mutated netlist and have not been run.
-     - The mutants check (survivors; the top catches 26 of 30 and 16 of 20 in control logic)
-     - open
+     - Two checks in the bench, from the interface specification's rules. ``test=workload``
+       runs all 64 streams of ports 1 to 3 at a GAP of 400 cycles and requires every stream to
+       start at least four times, each start 395 to 440 cycles after the last (Generation).
+       ``test=disconnect`` ends with eight disconnects on port 1 while a packet is held for
+       credit, with a corrupt and a truncate rule on every packet, and requires the whole
+       budget on the lane, RETIRED to rise by 12 with no timeout, and ``PE_INFLIGHT`` at 0
+       (Injection; Link start, disconnect and restart).
+     - The mutants check at commit 9856f38 catches mutants 94, 95 and 108. The top catches 26
+       of 30 and 19 of 20 in control logic
+     - fixed
    * - 53
      - ``pe_inflight``'s age bit 4 at 0 (mutant 30 of the top, port 0) makes the walker miss a
        timeout at one visit and count it about 1,024 cycles later.

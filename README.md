@@ -128,21 +128,23 @@ Other notes:
 
 - The bench has twelve runs, the most that sign-off takes, so two of them run two tests each
   (`+test=disconnect,disconnect_zero` and `+test=reset_axi,reset_race`). It passes all of them
-  on the new RTL at both levels, and together they take 47 to 58 s, over sign-off's guideline of
-  40 s. Sign-off's bench may not bind into the design, so the SRAM edge checker runs in
+  on the new RTL at both levels, and together they took 64 s in the partition's sign-off of
+  signoff-11, over sign-off's guideline of 40 s. Sign-off's bench may not bind into the design, so the SRAM edge checker runs in
   `make sram-edges` and not in sign-off, where `test=reset_race` checks only what survives the
-  resets. On the current RTL the top's mutants catch 26 of 30 and 16 of 20 in control logic,
-  within both bars (CI on 2ddcd4a). Of the eight survivors, one takes the logic's reset from the
-  raw core reset, which `make sram-fanin-test` fails and the bench cannot see; three are of the
-  kinds in design review rows 36, 37 and 40; three break a rule of the interface specification
-  with a stimulus that the bench does not yet apply (row 52, open); and one stays within the
-  timeout bound that the specification gives (row 53). The partition's bench of its own
+  resets. On the current RTL the top's mutants catch 26 of 30 and 19 of 20 in control logic,
+  within both bars (`make mutants` at 9856f38). Of the five survivors, one takes the logic's
+  reset from the raw core reset, which `make sram-fanin-test` fails and the bench cannot see;
+  three are of the kinds in design review rows 36, 37 and 40; and one stays within the timeout
+  bound that the specification gives (row 53). The three that broke a rule of the interface
+  specification (row 52) are caught by two checks added to `test=workload` and
+  `test=disconnect`. The partition's bench of its own
   (`tb/port_engine_tb.sv`, an extra bench of its sign-off) catches a STREAM_HI write taking its
   data a cycle late, which the top cannot show; an extra bench is not counted at a release. Of
-  the partition's five survivors, four are resets never read before a write or an SRAM read
-  enable during writes or during a reset (rows 39 to 41, 43 and 49), and one is a wrong clock
-  edge on one deadline register whose early value is never read, so no test at the pins sees it
-  (row 42).
+  the partition's five survivors (signoff-11), two are resets never read before a write and one
+  an SRAM read enable during writes (rows 39, 41 and 43), one is a wrong clock edge on one
+  deadline register whose early value is never read, so no test at the pins sees it (row 42),
+  and one is the core reset's `held_q` stuck at 1, which matters only for a core reset shorter
+  than the partition ever receives (row 54).
 - The top's deck runs the kit's main rules, with the partition as a black box, and passes
   (signoff-9). The extra rules are left out at the top, as a release of over
   10,000 cells does: on the flat die they ran for over three hours without a verdict
