@@ -671,9 +671,35 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (router)
 
+   * - signoff-11
+     - a688cfc (SRAM output buffer in the ECO rounds), sign-off at 00ee654
+     - port_engine
+     - signoff-10's build from the ECO stage, to GDS with router DRC 0; SIGNOFF OPEN: 28 passed, open on mutants (25 of 30, pending); electrical passes
+     - 30,875 synthesized
+     - 786,374
+     - 56.4%
+     - +0.331
+     - 0
+     - +0.090
+     - 0
+     - 0 (deck and routing pass)
+
+   * - signoff-11
+     - a688cfc, on signoff-11's partition views
+     - ntg_top
+     - from the floorplan; routed with DRC 0 (extracted: setup -0.141 ns, hold -0.330 ns at slow and -0.171 ns at fast); repair stage TOP_REPAIR_STATE
+     - 18,477 synthesized
+     - not recorded
+     - not recorded
+     - -0.141 (routed)
+     - -0.14 (routed)
+     - -0.330 (routed)
+     - 0
+     - 0 (routed stage)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
 :doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
-:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`, :doc:`signoff-9`, :doc:`signoff-10`.
+:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`, :doc:`signoff-9`, :doc:`signoff-10`, :doc:`signoff-11`.

@@ -13,13 +13,14 @@ registers. Each partition has three SRAMs and the top two, 14 in all.
 **Not signed off.** The core reset was changed after the layout of runs
 [signoff-8](runs/signoff-8.rst) and [signoff-9](runs/signoff-9.rst): the logic of both levels
 is now cleared only just after a clock edge, while every SRAM's inputs are held (see below).
-No layout of this RTL is complete. Run [signoff-10](runs/signoff-10.rst) lays out both levels
-again from it; the figures below are still those of signoff-8 and signoff-9, which have the
-earlier reset. That layout gave SIGNOFF OPEN at both levels: the partition on `mutants` (25 of
-30 against a bar of 26), the top on `levels` only. The project's trunk check fails its top on 12
-short Metal4 wires at 0.20 um where the trunk meets each partition's `clk` pin, and the stricter
-antenna reading fails both levels just over its limit, at 216.5 and 200.6 against 200 (see Open
-items).
+The partition has been laid out again from this RTL (runs [signoff-10](runs/signoff-10.rst)
+and [signoff-11](runs/signoff-11.rst)), and its sign-off gives SIGNOFF OPEN on `mutants` alone
+(25 of 30 against a bar of 26), as signoff-8's did. The top's back end on that partition has
+not reached its GDS, so no top of this RTL is signed off, and the top's figures below are still
+signoff-9's, with the earlier reset. The project's trunk check fails signoff-9's top on 12
+short Metal4 wires at 0.20 um where the trunk meets each partition's `clk` pin, and the
+stricter antenna reading fails both levels over its limit of 200, at up to 249.3 in the
+partition (see Open items).
 
 Release 1.0 (commit b972e8a, run [release-1.0](runs/release-1.0.rst)) is the last layout signed
 off at both levels: SIGNOFF PASS for `port_engine` (30 checks) and `ntg_top` (31),
@@ -71,21 +72,21 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.329 ns in sign-off (signoff-8); ntg_top +0.445 ns in sign-off, +0.733 ns in flat timing | signoff-8, signoff-9 |
-| Hold, slow and fast | at least 0 | port_engine +0.089 ns in sign-off (signoff-8); ntg_top +0.088 ns in sign-off, flat timing +0.135 ns at slow and +0.073 ns at fast | signoff-8, signoff-9 |
+| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.331 ns in sign-off (signoff-11); ntg_top +0.445 ns in sign-off, +0.733 ns in flat timing, on the earlier reset | signoff-11, signoff-9 |
+| Hold, slow and fast | at least 0 | port_engine +0.090 ns in sign-off (signoff-11); ntg_top +0.088 ns in sign-off, flat timing +0.135 ns at slow and +0.073 ns at fast, on the earlier reset | signoff-11, signoff-9 |
 | Throughput | 32 cycles per 62-byte packet | 32.00 (`FIGURE packet_cycles`) | bench `test=workload` |
-| Utilization per partition | 56% | 56.1% routed, without fill | signoff-8 |
-| Partition clock insertion | at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.37 ns in sign-off; 1.50 ns mean over its registers, 1.33 to 1.76 ns, in the final stage | signoff-8 |
+| Utilization per partition | 56% | 56.4% routed, without fill | signoff-11 |
+| Partition clock insertion | mean at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.42 ns in sign-off; facing registers 1.52 ns mean, 1.46 to 1.65 ns, and all registers 1.56 ns mean, 1.36 to 2.01 ns, in the final stage | signoff-11 |
 | Top clock skew | 0.60 ns at slow (the plan's target, from the setup and hold budgets) | top `clk` registers 0.405 ns, `aclk` with its `clk` partners 0.275 ns, each partition's facing registers with the top's 0.512 to 0.561 ns (latest edges, flat timing) | signoff-9 |
-| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.60 to 0.77 ns (signoff-8); top 0.99 and 0.92 ns | signoff-8, signoff-9 |
-| Cells per port engine | 18,000 estimated, at most 36,000 | 30,847 synthesized, 28,649 logic cells (the top 18,532 synthesized) | signoff-8, signoff-9 |
+| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.75 to 0.85 ns (signoff-11); top 0.99 and 0.92 ns (signoff-9) | signoff-11, signoff-9 |
+| Cells per port engine | 18,000 estimated, at most 36,000 | 30,875 synthesized, 28,658 logic cells (signoff-11); the top 18,477 synthesized (signoff-10) | signoff-11, signoff-10 |
 | Die | about 3:1 | 5,599.68 x 1,980.72 um, 2.83:1 (strip of 96 rows after the freeze) | signoff-2 |
 | Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan`, signoff-8 |
 | Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-9 |
 | Scan | full scan, 8 chains per partition | 8 chains of 852 to 853 flops per partition; 8 top chains of 4,034 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both placed levels | signoff-8, `make scan-shift` |
-| Power and static IR drop | 3% (1.5% per level) | port_engine 32.0 mW, 0.04% (signoff-8); ntg_top 150.2 mW with its partitions, 0.07% | signoff-8, signoff-9 |
+| Power and static IR drop | 3% (1.5% per level) | port_engine 32.1 mW, 0.08% (signoff-11); ntg_top 150.2 mW with its partitions, 0.07% (signoff-9) | signoff-11, signoff-9 |
 | Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | partition: 45 trunk nets from `clk` to all 146 clock gates, every one with the rule, no wire below Metal4 longer than the 6 um pin drop (signoff-8). Top: 50 trunk nets from `clk` and `axi_aclk` to all 68 clock gates and partition `clk` pins, every one with the rule; **missed** on 12 Metal4 wires at 0.20 um, 0.92 to 1.46 um long, three where each `clk_partition_u_port` net meets its partition's pin | signoff-8, signoff-9, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels: port_engine 29 checks passed, open on `mutants`; ntg_top 29 checks passed, open on `levels` (its partition). Release 1.0: PASS at both levels | signoff-9, release-1.0 |
+| Sign-off | SIGNOFF PASS at both levels | port_engine of the current RTL: SIGNOFF OPEN, 29 checks passed, open on `mutants` (signoff-11). ntg_top of the current RTL: not run; on the earlier reset SIGNOFF OPEN, 29 passed, open on `levels` (signoff-9). Release 1.0: PASS at both levels | signoff-11, signoff-9, release-1.0 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
@@ -95,15 +96,13 @@ derates unless stated.
 A level with an open item is not signed off. Open items stand in `signoff/pending` with their
 figures:
 
-- **Layout of the current RTL** (run [signoff-10](runs/signoff-10.rst)). The edge-aligned core
-  reset changes every stage of both levels. The partition was built again from synthesis to
-  its GDS with router DRC 0, and its sign-off gives SIGNOFF FAIL: setup +0.349 ns, hold
-  +0.090 ns, 32.0 mW, DRC, LVS, crossings and equivalence pass, but one read-data net of the
-  stream table's SRAM is 0.09 fF over its 64 fF limit (`electrical`; the SRAM output buffer
-  runs in the repair stage and not in the ECO rounds), the wire length is 6.5% above the
-  recorded figure (`record`), and the mutants catch 25 of 30 (five survivors, argued
-  equivalent in design review rows 39 to 43 and 54). The top's back end on that partition had not finished. The pending rows below
-  are signoff-8's and signoff-9's, on the earlier reset.
+- **Top layout of the current RTL** (run [signoff-11](runs/signoff-11.rst)). The edge-aligned
+  core reset changes every stage of both levels. The partition is laid out and signed off up to
+  its mutants (below). The top was started from its floorplan on the partition's new views and
+  routed with DRC 0; its repair stage had not finished when the run was last read, and its ECO,
+  diode and final stages, its GDS and sign-off, flat and boundary timing and the trunk, antenna,
+  floorplan and scan checks have not run on it. The top's rows below are signoff-9's, on the
+  earlier reset.
 - **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails the top's
   final database on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
   three on each `clk_partition_u_port` net where it meets its partition's `clk` pin (a Metal4
@@ -111,25 +110,26 @@ figures:
   a new trunk route of the top. All 50 trunk nets carry the rule, and every other trunk wire
   passes.
 - **Partition mutants** (`port_engine:mutants:all`). The benches catch 25 of 30 mutants against
-  the bar of 26, and 19 of 20 in control logic (signoff-8 and signoff-9). The new survivor holds the expected-sequence
-  table's SRAM input reset off; the flops then keep loading the clear sweep's write of zero to
-  address 0 during a core reset, which the sweep writes again after it, so only the SRAM's pins
-  differ and no test at the pins can see it (design review, row 49). The other four are the
-  survivors of release 1.0 (rows 39 to 43).
+  the bar of 26, and 19 of 20 in control logic (signoff-11, as in signoff-8 to signoff-10). The
+  five survivors were drawn on the current RTL. Design review rows 39, 41, 42 and 43 argue four
+  of them from the RTL, and row 54 the core reset's `held_q` stuck at 1, which matters only for
+  a core reset shorter than the partition ever receives. None is proved.
 - **Antennas, stricter reading** (`antenna_strict`). The kit's antenna deck counts a driver as
   protection for a whole net even where only a higher metal joins it, and sign-off's antenna
   check cannot see inside the partition; both pass. The project's stricter reading of the deck
-  (`make check-antennas`) fails the new layout just over the limit of 200: two gates inside the
-  partition at 200.6 and 200.3, from Metal5 up, and at the top a gate inside the statistics SRAM
-  at 216.5, from Metal3 up (signoff-9). Release 1.0's top failed at 366.9 behind u_port2's
-  `cfg_wdata[4]`; the partition's diode beside each input pin cleared that kind.
+  fails the partition of signoff-11 on three gates: 249.3 on a gate inside the expected-sequence
+  SRAM and 202.1 on the hold buffer behind `cfg_wdata[21]`, from Metal3 up, and 200.5 on a
+  `u_check` gate from Metal4 up. Signoff-9's top failed at 216.5 on a gate inside the
+  statistics SRAM, from Metal3 up, and the top of the current RTL has not been read. Release
+  1.0's top failed at 366.9 behind u_port2's `cfg_wdata[4]`; the partition's diode beside each
+  input pin cleared that kind.
 
 Other notes:
 
 - The bench has twelve runs, the most that sign-off takes, so two of them run two tests each
   (`+test=disconnect,disconnect_zero` and `+test=reset_axi,reset_race`). It passes all of them
-  on the new RTL at both levels, and together they took 64 s in the partition's sign-off of
-  signoff-11, over sign-off's guideline of 40 s. Sign-off's bench may not bind into the design, so the SRAM edge checker runs in
+  on the new RTL at both levels, and together they took 64 to 69 s in the partition's sign-offs
+  of signoff-11, over sign-off's guideline of 40 s. Sign-off's bench may not bind into the design, so the SRAM edge checker runs in
   `make sram-edges` and not in sign-off, where `test=reset_race` checks only what survives the
   resets. On the current RTL the top's mutants catch 26 of 30 and 19 of 20 in control logic,
   within both bars (`make mutants` at 9856f38). Of the five survivors, one takes the logic's
@@ -182,8 +182,9 @@ Other notes:
   define the same 42 leaf cells, all identical, and KLayout's reader is given each of them once,
   as the integration notes describe. No LVS has compared these netlists with the hand-off GDS.
 - The size limits of sign-off, 36,000 cells for `port_engine` and 24,000 for `ntg_top`, are
-  twice the requirements' estimates, as the specification intends; the design synthesizes to
-  30,847 and 18,532 cells (signoff-8 and signoff-9).
+  twice the requirements' estimates, as the specification intends; the current RTL synthesizes
+  to 30,875 and 18,477 cells (the partition's sign-off in signoff-11, the top's synthesis report
+  in signoff-10).
 
 ## Using the repository
 
