@@ -128,10 +128,10 @@ Hold WNS, fast (ns)    +0.045      +0.043      -0.171
 =====================  ==========  ==========  ==========
 
 The routed column is read from the extracted wires. Each miss there has a total equal to its
-worst slack, so it is one endpoint for setup at slow and one for hold at each corner. The tree
-step placed 53 padding buffers against signoff-9's 3, and the top now has 84 trunk nets against
-50, every one routed by the trunk route with no violation. Which of the new trunk nets come from
-the pads has not been read.
+worst slack, so it is one endpoint for setup at slow and one for hold at each corner. The top
+now has 84 trunk nets against signoff-9's 50, every one routed by the trunk route with no
+violation. The difference is in the tree step's padding: 57 of the 84 are nets of ``clkpad``
+buffers, against 22 of the 50, and the padding rounds placed 53 buffers against signoff-9's 3.
 
 The repair stage began at 23:57. It inserted 208 and 440 buffers for slew, 5 for setup, 12 for
 hold and one SRAM output buffer, and touched 2,119 nets, so it routes every signal net again
