@@ -92,6 +92,11 @@ Mutants caught, all         25 of 30     25 of 30     25 of 30
 
 The five survivors are signoff-10's, and design review rows 39 to 43 and 54 give the arguments.
 
+At the top, ``make mutants`` at 9856f38 catches 26 of 30 and 19 of 20 in control logic, where
+it caught 16 of 20 before the bench's new GAP and held-for-credit checks (design review, row
+52). ``.ci/run`` passed on a clean clone of 3d99b9a with an empty HOME in 46 minutes, beside
+the top's repair stage.
+
 Wire length
 -----------
 

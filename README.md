@@ -60,8 +60,9 @@ the layout of signoff-8 and signoff-9.
 **RTL freeze: commit 56351f0.** The RTL has changed three times since: in the top's scan wiring
 (commit ffec2da, before release 1.0), in the repairs above (commit 636a243) and in the core
 reset (commit 16aa664). The bench passes all twelve runs on the current RTL, coverage reaches
-99.7% of lines and 99.1% of branches at the top, and the top's mutants catch 26 of 30 and 16 of
-20 in control logic (`.ci/run` on a clean clone of 2ddcd4a with an empty HOME). The outline was derived from the frozen RTL's measured
+99.7% of lines and 99.1% of branches at the top, and the top's mutants catch 26 of 30 and 19 of
+20 in control logic (`.ci/run` on a clean clone of 3d99b9a with an empty HOME, 46 minutes).
+The outline was derived from the frozen RTL's measured
 area: partition 1,357.44 x 1,557.36 um, as the Jackfruit-NTG specification derives it in its
 section Floorplan. The die was declared at 5,599.68 x 1,890.00 um at the freeze. Its top strip
 has since grown from 72 to 96 rows, because the top's detailed route did not converge in the
