@@ -687,7 +687,7 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
    * - signoff-11
      - a688cfc, on signoff-11's partition views
      - ntg_top
-     - from the floorplan; routed with DRC 0 (extracted: setup -0.141 ns, hold -0.330 ns at slow and -0.171 ns at fast); repair stage TOP_REPAIR_STATE
+     - from the floorplan; routed with DRC 0 (extracted: setup -0.141 ns, hold -0.330 ns at slow and -0.171 ns at fast); repair stage stopped in its full detailed route (420 violations after iteration 7), no GDS and no sign-off
      - 18,477 synthesized
      - not recorded
      - not recorded

@@ -147,10 +147,20 @@ from the guides, as in signoff-9:
     RESULT ntg_top repair rerouted_nets 2119
     RESULT ntg_top full_reroute unwired_nets 23547 unguided 0
 
-Its detailed route went from 7,370 violations after the first iteration to 6,289 after the
-second, at about 17 minutes an iteration on 8 threads. In signoff-9 the same route needed ten
-iterations and a second route for antennas, 2 h 11 min in all, so the stage was not expected
-to end within this run.
+Its detailed route converged slowly (violations left after each iteration, counted from 0):
+
+=========  ======  =====  =====  =====  ===  ===  ===  ===  =======
+Iteration  0       1      2      3      4    5    6    7    8
+=========  ======  =====  =====  =====  ===  ===  ===  ===  =======
+Left       24,756  7,370  6,289  1,221  475  466  466  420  running
+Minutes    24      17     17     15     8    15   13   18
+=========  ======  =====  =====  =====  ===  ===  ===  ===  =======
+
+From iteration 5 on, the router's CPU time equals its elapsed time, so those iterations ran
+on one thread. In signoff-9 the same route took iterations 0 to 12 (1,078, 473, 405, 298, 189,
+127, 112, 45, 4 and 0 from iteration 3 on) and then a second route after antenna repair. The
+run was stopped during iteration 8, at about 02:30, so the top's repair stage has no result,
+and the top's next run starts again from its routed database.
 
 Not run
 -------

@@ -100,7 +100,8 @@ figures:
 - **Top layout of the current RTL** (run [signoff-11](runs/signoff-11.rst)). The edge-aligned
   core reset changes every stage of both levels. The partition is laid out and signed off up to
   its mutants (below). The top was started from its floorplan on the partition's new views and
-  routed with DRC 0; its repair stage had not finished when the run was last read, and its ECO,
+  routed with DRC 0. The run was stopped in the repair stage's full detailed route, which
+  converges slowly (420 violations after iteration 7), and the top's ECO,
   diode and final stages, its GDS and sign-off, flat and boundary timing and the trunk, antenna,
   floorplan and scan checks have not run on it. The top's rows below are signoff-9's, on the
   earlier reset.
