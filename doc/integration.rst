@@ -153,7 +153,9 @@ specification, section Resets, gives the cycle-exact behaviour.
        after the release is served normally.
 
 The handshake between the domains needs ``rst_n`` low for at least 3 ``axi_aclk`` cycles and
-core resets at least 4 ``axi_aclk`` cycles apart. With ``test_mode`` at 1 the reset synchronizers
+core resets at least 4 ``axi_aclk`` cycles apart. Between two core resets ``rst_n`` must also stay
+high for at least 5 ``clk`` cycles, or a table write in the first cycle after a port engine's
+release can be done in part. With ``test_mode`` at 1 the reset synchronizers
 are bypassed, so the chip's test control must hold both reset pins high while the chains shift.
 
 Power

@@ -926,7 +926,9 @@ Partition pins
 --------------
 
 Every `port_engine` output is driven by a flop, and every input goes first into a flop, except
-``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``lane_tx_ready``.
+the outputs ``lane_rx_ready`` and ``lane_tx_valid``, each a flop ANDed with the port engine's
+synchronized core reset, and the inputs ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+``scan_in`` and ``lane_tx_ready``.
 ``lane_tx_ready`` is used directly by the transmitter's output register, which decides in the
 same cycle whether it holds its word or loads the next one. Its path lies within the lane budget
 of 6.2 ns.
@@ -942,7 +944,7 @@ of 6.2 ns.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - Core clock and the top's synchronized core reset. The port engine registers ``rst_n`` in two more flops (bypassed by ``test_mode``) and leaves reset 2 cycles after it rises. A ``cfg_req`` in those 2 cycles is lost
+     - Core clock and the top's synchronized core reset. The port engine registers ``rst_n`` in two more flops (bypassed by ``test_mode``) and leaves reset 2 cycles after it rises. A ``cfg_req`` in those 2 cycles is lost. ``lane_rx_ready`` and ``lane_tx_valid`` drop as ``rst_n`` falls. The logic runs on until just after the second rising edge, so the other outputs can still pulse in the cycle after the fall
    * - ``port_id``
      - in
      - 2

@@ -687,7 +687,9 @@ the RTL's rule. The models have not been rerun with these rules.
   and leaves its entry to the timeout scan, where the model withdraws the copy from the count.
 - Tag allocation. The model allocates from a FIFO free list. The RTL allocates the next free tag
   in the order of a walker that visits every tag in turn. The walker reserves at most one free tag
-  at a time and holds it for the next packet, so the first packet after a core reset takes tag 0.
+  at a time and holds it for the next packet, so the first packet after a core reset takes the
+  lowest tag that the walker does not skip, which is tag 0 unless a completion that waited through
+  the clear is being read for it.
   It reserves a tag at most once per round, and a round takes at least 1,024 cycles, so two
   packets can take one tag less than a round apart, with successive generations, but a third
   takes it more than a round after the first. A stale completion exists only after a
