@@ -20,6 +20,32 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-M
 
 source flow/$level/antennas.tcl
 
+# LAYER ESTIMATES
+# The platform's RC script gives TopMetal1 and TopMetal2 no resistance or
+# capacitance, so a net that the global route lifts there looks lighter
+# than it extracts. The repair after detailed routing buffered 648 nets for
+# slew at the top (run signoff-11), and so routed every signal net again.
+# Those layers take the tech LEF's sheet and edge values. Every
+# layer's capacitance then takes each corner's extraction factor, so that
+# the estimate judges slew as sign-off will.
+set tech [ord::get_db_tech]
+foreach name {TopMetal1 TopMetal2} {
+    set layer [$tech findLayer $name]
+    set width [ord::dbu_to_microns [$layer getWidth]]
+    set_layer_rc -layer $name -resistance [expr {[$layer getResistance] / $width / 1000.0}] \
+        -capacitance [expr {[$layer getCapacitance] * $width + 2.0 * [$layer getEdgeCapacitance]}]
+}
+dict for {corner factor} $corner_cap_factor {
+    set scene [sta::find_scene $corner]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set_layer_rc -corner $corner -layer [$layer getName] \
+            -resistance [expr {[est::layer_resistance $layer $scene] * 1e-9}] \
+            -capacitance [expr {[est::layer_capacitance $layer $scene] * 1e6 * $factor}]
+    }
+}
+report_layer_rc -corner slow
+
 # GLOBAL ROUTE
 # The router's report is read back for the total overflow, and a report
 # without one stops the stage.
@@ -50,6 +76,17 @@ estimate_parasitics -global_routing
 set hold_margin 0.05   ;# ns
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+
+# The repair after detailed routing takes a second pass at 30% slew and 10%
+# capacitance margin, for the load that hold buffers and diodes add. The
+# same pass here leaves it only what the routed wires change.
+foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin 30 -cap_margin 10
+foreach port {scan_en test_mode} {
+    set_case_analysis 0 [get_ports $port]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
