@@ -3,7 +3,7 @@ CHECKS_BUILD = $(or $(BUILD),$(CHECKS_ROOT)/build)
 SIGNOFF_RUN_port_engine ?= $(CHECKS_BUILD)/signoff/port_engine
 SIGNOFF_RUN_ntg_top ?= $(CHECKS_BUILD)/signoff/ntg_top
 
-.PHONY: four-state four-state-test scan-shift scan-shift-test sram-edges sram-edges-test sram-fanin sram-fanin-test
+.PHONY: four-state four-state-test scan-shift scan-shift-test sram-edges sram-edges-test sram-fanin sram-fanin-test layer-caps
 
 # FOUR-STATE SIMULATION
 four-state:
@@ -119,3 +119,13 @@ check-antennas: $(FINAL_DIR_port_engine)/final.gds $(FINAL_DIR_ntg_top)/final.gd
 # Metal1.
 check-antennas-test:
 	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) sh tests/cases/antenna_strict/run.sh
+
+# LAYER CAPACITANCE FIT
+# Wire capacitance per um of each layer, fitted to the routed partition's
+# extracted nets of 200 um or more at slow. The top's bus estimates
+# (flow/ntg_top/antennas.tcl) come from it.
+layer-caps: $(CHECKS_BUILD)/port_engine/routed.spef
+	cd $(CHECKS_ROOT) && BUILD=$(CHECKS_BUILD) LEVEL=port_engine STAGE=routed OUT=$(CHECKS_BUILD)/port_engine/net_wires.csv \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/net_wires.tcl > $(CHECKS_BUILD)/port_engine/net_wires.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/port_engine/net_wires.log; exit 1; }
+	cd $(CHECKS_ROOT) && $(PYTHON_EXE) scripts/fit_layer_caps.py $(CHECKS_BUILD)/port_engine/net_wires.csv

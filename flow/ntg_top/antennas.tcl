@@ -5,6 +5,18 @@ foreach layer {Metal4 Metal5 TopMetal1} {
     set_global_routing_layer_adjustment $layer 0.05
 }
 
+# BUS ESTIMATES
+# The strip's buses run long on Metal4 and Metal5, where the platform's
+# values read a bus wire light. Fitted to the extracted wires of the
+# partition's nets over 200 um (run signoff-12, slow corner), both layers
+# take 0.20 fF/um, against the platform's 0.186 on Metal4 and 0.096 on
+# Metal5 at that corner. The values are given here at nominal, since the
+# stage then applies each corner's factor.
+foreach layer {Metal4 Metal5} {
+    set_layer_rc -layer $layer -capacitance [expr {2.00e-4 / [dict get $corner_cap_factor slow]}] \
+        -resistance [expr {[est::layer_resistance [[ord::get_db_tech] findLayer $layer] [sta::find_scene slow]] * 1e-9}]
+}
+
 # PARTITION PIN DIODES
 # The partition's abstract carries no antenna figures, so a net across its
 # edge can break the rule in the GDS while check_antennas passes. A diode is
