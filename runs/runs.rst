@@ -697,9 +697,35 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (routed stage)
 
+   * - signoff-12
+     - e7cf1fd
+     - port_engine
+     - from synthesis, clk pin on a Metal4 track and new global-route estimates; to GDS with router DRC 0; SIGNOFF OPEN: 28 passed, open on mutants (25 of 30, pending)
+     - 30,875 synthesized
+     - 788,565
+     - 56.5%
+     - +0.381
+     - 0
+     - +0.092
+     - 0
+     - 0 (deck and routing pass)
+
+   * - signoff-12
+     - c7a16fa, on signoff-12's partition views
+     - ntg_top
+     - from the floorplan; routed, repaired and first ECO round with DRC 0; stopped in the second ECO round, no GDS and no sign-off
+     - 18,477 synthesized
+     - not recorded
+     - not recorded
+     - +0.269 (ECO)
+     - 0 (ECO)
+     - +0.041 (ECO)
+     - 0
+     - 0 (ECO stage)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
 :doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
-:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`, :doc:`signoff-9`, :doc:`signoff-10`, :doc:`signoff-11`.
+:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`, :doc:`signoff-9`, :doc:`signoff-10`, :doc:`signoff-11`, :doc:`signoff-12`.

@@ -13,14 +13,15 @@ registers. Each partition has three SRAMs and the top two, 14 in all.
 **Not signed off.** The core reset was changed after the layout of runs
 [signoff-8](runs/signoff-8.rst) and [signoff-9](runs/signoff-9.rst): the logic of both levels
 is now cleared only just after a clock edge, while every SRAM's inputs are held (see below).
-The partition has been laid out again from this RTL (runs [signoff-10](runs/signoff-10.rst)
-and [signoff-11](runs/signoff-11.rst)), and its sign-off gives SIGNOFF OPEN on `mutants` alone
-(25 of 30 against a bar of 26), as signoff-8's did. The top's back end on that partition has
-not reached its GDS, so no top of this RTL is signed off, and the top's figures below are still
-signoff-9's, with the earlier reset. The project's trunk check fails signoff-9's top on 12
-short Metal4 wires at 0.20 um where the trunk meets each partition's `clk` pin, and the
-stricter antenna reading fails both levels over its limit of 200, at up to 249.3 in the
-partition (see Open items).
+The partition of this RTL was last laid out in run [signoff-12](runs/signoff-12.rst), from
+synthesis at commit e7cf1fd, and its sign-off gives SIGNOFF OPEN on `mutants` alone (25 of 30
+against a bar of 26). The top's back end on that partition was stopped in its second ECO round,
+with setup and hold met on its extracted wires, so no top of this RTL has a GDS or a sign-off. The
+last finished layout of the top is signoff-9's, built at commit 9c2b9ac with the reset that
+races, and the top's figures below are its. The project's trunk check fails that top on 12 short Metal4 wires at 0.20 um
+where the trunk meets each partition's `clk` pin; on the new top's trunk route, with the
+partition's pin on a track, it fails on 4. The stricter antenna reading fails both levels over
+its limit of 200, at up to 248.4 in the partition (see Open items).
 
 Release 1.0 (commit b972e8a, run [release-1.0](runs/release-1.0.rst)) is the last layout signed
 off at both levels: SIGNOFF PASS for `port_engine` (30 checks) and `ntg_top` (31),
@@ -29,8 +30,8 @@ fixed below. The antenna ECO on its top (`eco/`, runs trial-22 to trial-24) is n
 build. It runs at commit 4b6a4ca, where `make eco-ntg_top` builds it and
 `make signoff-ntg_top_eco` signs it off.
 
-Since release 1.0 the design has had these changes. All but the last core reset change are in
-the layout of signoff-8 and signoff-9.
+Since release 1.0 the design has had these changes. The layout of signoff-8 and signoff-9 has
+all but the core reset and the last two, and the partition of signoff-12 has them all.
 
 - **Disconnect at character 0 (RTL).** A packet whose disconnect rule has PARAM 0 is no longer
   started in the free slot after another packet's end marker, where its path and stream bytes
@@ -56,6 +57,16 @@ the layout of signoff-8 and signoff-9.
 - **Partition input diodes.** The partition places a diode beside each of its 132 input pins
   before global routing, joined by its own wires, for the gates behind pins that also collect
   the top's metal.
+- **Global-route estimates.** The global-route stage gives TopMetal1 and TopMetal2 the tech
+  LEF's resistance and capacitance, which the platform's RC script leaves at zero, and scales
+  every layer by the factors that the flow and sign-off extract each corner with. The top
+  estimates Metal4 and Metal5 at the capacitance per um fitted to the partition's extracted
+  long nets (`make layer-caps`), 0.20 fF/um at slow, where the platform reads Metal5 at half
+  that. The repair there also takes the post-route repair's second slew pass. In signoff-12 the
+  top's repair after routing inserted 231 slew buffers against signoff-11's 648 and routed 677
+  nets incrementally, where signoff-11's routed every signal net again.
+- **Partition clock pin on a track.** The partition's `clk` pin is centred on a Metal4 track,
+  and the pins beside it keep one track further off.
 
 **RTL freeze: commit 56351f0.** The RTL has changed three times since: in the top's scan wiring
 (commit ffec2da, before release 1.0), in the repairs above (commit 636a243) and in the core
@@ -73,21 +84,21 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.331 ns in sign-off (signoff-11); ntg_top +0.445 ns in sign-off, +0.733 ns in flat timing, on the earlier reset | signoff-11, signoff-9 |
-| Hold, slow and fast | at least 0 | port_engine +0.090 ns in sign-off (signoff-11); ntg_top +0.088 ns in sign-off, flat timing +0.135 ns at slow and +0.073 ns at fast, on the earlier reset | signoff-11, signoff-9 |
+| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.381 ns in sign-off (signoff-12); ntg_top +0.445 ns in sign-off, +0.733 ns in flat timing, on the earlier reset | signoff-12, signoff-9 |
+| Hold, slow and fast | at least 0 | port_engine +0.092 ns in sign-off (signoff-12); ntg_top +0.088 ns in sign-off, flat timing +0.135 ns at slow and +0.073 ns at fast, on the earlier reset | signoff-12, signoff-9 |
 | Throughput | 32 cycles per 62-byte packet | 32.00 (`FIGURE packet_cycles`) | bench `test=workload` |
-| Utilization per partition | 56% | 56.4% routed, without fill | signoff-11 |
-| Partition clock insertion | mean at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.42 ns in sign-off; facing registers 1.52 ns mean, 1.46 to 1.65 ns, and all registers 1.56 ns mean, 1.36 to 2.01 ns, in the final stage | signoff-11 |
+| Utilization per partition | 56% | 56.5% routed, without fill | signoff-12 |
+| Partition clock insertion | mean at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.42 ns in sign-off; facing registers 1.51 ns mean, 1.47 to 1.60 ns, and all registers 1.56 ns mean, 1.35 to 2.04 ns, in the final stage | signoff-12 |
 | Top clock skew | 0.60 ns at slow (the plan's target, from the setup and hold budgets) | top `clk` registers 0.405 ns, `aclk` with its `clk` partners 0.275 ns, each partition's facing registers with the top's 0.512 to 0.561 ns (latest edges, flat timing) | signoff-9 |
-| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.75 to 0.85 ns (signoff-11); top 0.99 and 0.92 ns (signoff-9) | signoff-11, signoff-9 |
-| Cells per port engine | 18,000 estimated, at most 36,000 | 30,875 synthesized, 28,658 logic cells (signoff-11); the top 18,477 synthesized (signoff-10) | signoff-11, signoff-10 |
+| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.89 to 0.92 ns (signoff-12); top 0.99 and 0.92 ns (signoff-9) | signoff-12, signoff-9 |
+| Cells per port engine | 18,000 estimated, at most 36,000 | 30,875 synthesized (signoff-12); the top 18,477 synthesized (signoff-12) | signoff-12 |
 | Die | about 3:1 | 5,599.68 x 1,980.72 um, 2.83:1 (strip of 96 rows after the freeze) | signoff-2 |
 | Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan`, signoff-8 |
 | Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-9 |
-| Scan | full scan, 8 chains per partition | 8 chains of 852 to 853 flops per partition; 8 top chains of 4,034 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both placed levels | signoff-8, `make scan-shift` |
-| Power and static IR drop | 3% (1.5% per level) | port_engine 32.1 mW, 0.08% (signoff-11); ntg_top 150.2 mW with its partitions, 0.07% (signoff-9) | signoff-11, signoff-9 |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | partition: 45 trunk nets from `clk` to all 146 clock gates, every one with the rule, no wire below Metal4 longer than the 6 um pin drop (signoff-8). Top: 50 trunk nets from `clk` and `axi_aclk` to all 68 clock gates and partition `clk` pins, every one with the rule; **missed** on 12 Metal4 wires at 0.20 um, 0.92 to 1.46 um long, three where each `clk_partition_u_port` net meets its partition's pin | signoff-8, signoff-9, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | port_engine of the current RTL: SIGNOFF OPEN, 29 checks passed, open on `mutants` (signoff-11). ntg_top of the current RTL: not run; on the earlier reset SIGNOFF OPEN, 29 passed, open on `levels` (signoff-9). Release 1.0: PASS at both levels | signoff-11, signoff-9, release-1.0 |
+| Scan | full scan, 8 chains per partition | 8 chains of 849 to 853 flops per partition; 8 top chains of 4,022 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both placed levels | signoff-12, `make scan-shift` |
+| Power and static IR drop | 3% (1.5% per level) | port_engine 32.1 mW, 0.08% (signoff-12); ntg_top 150.2 mW with its partitions, 0.07% (signoff-9) | signoff-12, signoff-9 |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | partition: 43 trunk nets from `clk` to all 146 clock gates, every one with the rule, no wire below Metal4 longer than the 6 um pin drop (signoff-12). Top: 50 trunk nets from `clk` and `axi_aclk` to all 68 clock gates and partition `clk` pins, every one with the rule; **missed** on 12 Metal4 wires at 0.20 um, 0.92 to 1.46 um long, three where each `clk_partition_u_port` net meets its partition's pin | signoff-12, signoff-9, `check_trunks` |
+| Sign-off | SIGNOFF PASS at both levels | port_engine of the current RTL: SIGNOFF OPEN, 28 checks passed, open on `mutants` (signoff-12, with `--record`). ntg_top of the current RTL: not run; on the earlier reset SIGNOFF OPEN, 29 passed, open on `levels` (signoff-9). Release 1.0: PASS at both levels | signoff-12, signoff-9, release-1.0 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
@@ -97,41 +108,44 @@ derates unless stated.
 A level with an open item is not signed off. Open items stand in `signoff/pending` with their
 figures:
 
-- **Top layout of the current RTL** (run [signoff-11](runs/signoff-11.rst)). The edge-aligned
+- **Top layout of the current RTL** (run [signoff-12](runs/signoff-12.rst)). The edge-aligned
   core reset changes every stage of both levels. The partition is laid out and signed off up to
-  its mutants (below). The top was started from its floorplan on the partition's new views and
-  routed with DRC 0. The run was stopped in the repair stage's full detailed route, which
-  converges slowly (420 violations after iteration 7), and the top's ECO,
-  diode and final stages, its GDS and sign-off, flat and boundary timing and the trunk, antenna,
-  floorplan and scan checks have not run on it. The top's rows below are signoff-9's, on the
-  earlier reset.
-- **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails the top's
-  final database on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
+  its mutants (below). The top was built from its floorplan on the partition's new views,
+  routed with DRC 0, and repaired and given its first slew ECO on its extracted wires with DRC
+  0 and setup and hold met (+0.269 ns, +0.150 ns at slow and +0.041 ns at fast). The run was
+  stopped during the second ECO round, so the top's diode and final stages, its GDS and
+  sign-off, flat and boundary timing and the trunk and antenna checks on its final database
+  have not run. The floorplan checks and the scan shift pass on its placed database. The
+  top's rows above are signoff-9's, on the earlier reset.
+- **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails signoff-9's
+  final top on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
   three on each `clk_partition_u_port` net where it meets its partition's `clk` pin (a Metal4
-  pin of 0.40 x 2.00 um). The trunk route reached those pins at the default width; a fix needs
-  a new trunk route of the top. All 50 trunk nets carry the rule, and every other trunk wire
+  pin of 0.40 x 2.00 um). With the partition's pin on a Metal4 track the trunk now runs
+  straight down the pin's track at 0.40 um, and the check on the new top's trunk route finds
+  one wire on each of those nets, 0.20 um wide and 2.20 um long, where the router's pin access
+  enters the pin at the default width. No fix is in the flow yet. Every other trunk wire
   passes.
 - **Partition mutants** (`port_engine:mutants:all`). The benches catch 25 of 30 mutants against
-  the bar of 26, and 19 of 20 in control logic (signoff-11, as in signoff-8 to signoff-10). The
+  the bar of 26, and 19 of 20 in control logic (signoff-12, as in signoff-8 to signoff-11). The
   five survivors were drawn on the current RTL. Design review rows 39, 41, 42 and 43 argue four
   of them from the RTL, and row 54 the core reset's `held_q` stuck at 1, which matters only for
   a core reset shorter than the partition ever receives. None is proved.
 - **Antennas, stricter reading** (`antenna_strict`). The kit's antenna deck counts a driver as
   protection for a whole net even where only a higher metal joins it, and sign-off's antenna
   check cannot see inside the partition; both pass. The project's stricter reading of the deck
-  fails the partition of signoff-11 on three gates: 249.3 on a gate inside the expected-sequence
-  SRAM and 202.1 on the hold buffer behind `cfg_wdata[21]`, from Metal3 up, and 200.5 on a
-  `u_check` gate from Metal4 up. Signoff-9's top failed at 216.5 on a gate inside the
-  statistics SRAM, from Metal3 up, and the top of the current RTL has not been read. Release
-  1.0's top failed at 366.9 behind u_port2's `cfg_wdata[4]`; the partition's diode beside each
-  input pin cleared that kind.
+  fails the partition of signoff-12 on four gates: 248.4 on a gate inside the expected-sequence
+  SRAM and 200.5 on `u_gen/wire4876`, from Metal3 up, and 200.2 and 200.1 on two more gates
+  from Metal4 up. Signoff-9's top failed at 216.5 on a gate inside the statistics SRAM, from
+  Metal3 up, and the top of the current RTL has not been read. Release 1.0's top failed at
+  366.9 behind u_port2's `cfg_wdata[4]`; the partition's diode beside each input pin cleared
+  that kind.
 
 Other notes:
 
 - The bench has twelve runs, the most that sign-off takes, so two of them run two tests each
   (`+test=disconnect,disconnect_zero` and `+test=reset_axi,reset_race`). It passes all of them
-  on the new RTL at both levels, and together they took 64 to 69 s in the partition's sign-offs
-  of signoff-11, over sign-off's guideline of 40 s. Sign-off's bench may not bind into the design, so the SRAM edge checker runs in
+  on the new RTL at both levels, and together they took 42 s in the partition's sign-off of
+  signoff-12, over sign-off's guideline of 40 s. Sign-off's bench may not bind into the design, so the SRAM edge checker runs in
   `make sram-edges` and not in sign-off, where `test=reset_race` checks only what survives the
   resets. On the current RTL the top's mutants catch 26 of 30 and 19 of 20 in control logic,
   within both bars (`make mutants` at 9856f38). Of the five survivors, one takes the logic's
@@ -142,7 +156,7 @@ Other notes:
   `test=disconnect`. The partition's bench of its own
   (`tb/port_engine_tb.sv`, an extra bench of its sign-off) catches a STREAM_HI write taking its
   data a cycle late, which the top cannot show; an extra bench is not counted at a release. Of
-  the partition's five survivors (signoff-11), two are resets never read before a write and one
+  the partition's five survivors (signoff-12), two are resets never read before a write and one
   an SRAM read enable during writes (rows 39, 41 and 43), one is a wrong clock edge on one
   deadline register whose early value is never read, so no test at the pins sees it (row 42),
   and one is the core reset's `held_q` stuck at 1, which matters only for a core reset shorter
@@ -220,6 +234,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for the protocol models (`apt-get i
 | `make boundary-timing-test` | shows that check failing on a view whose irq output is 0.2 ns late |
 | `make handoff` | writes each level's hand-off views from its final database and sign-off parasitics, and reads them back (see doc/integration.rst) |
 | `make check-trunks` | holds every clock net to the last gating level to Metal4 and Metal5 at 0.40 um |
+| `make layer-caps` | fits a wire capacitance per um of each layer to the routed partition's extracted long nets, from which the top's Metal4 and Metal5 estimates come |
 | `make check-antennas` | the kit's antenna deck on both levels' final GDS, with a diffusion counted only from the layer that joins it |
 | `make check-antennas-test` | shows that check failing on two of three small layouts and passing on the third |
 | `make layout-image-ntg_top` | draws a level's final GDS into `build/` (also `layout-image-port_engine`) |
@@ -238,7 +253,7 @@ changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | long-life grade script, synthesis settings and the Tcl stages |
 | `eco/` | the antenna ECO on release 1.0's top, outside the build (it runs at commit 4b6a4ca) |
-| `scripts/` | the project's own checks: floorplan, trunks, scan shift, four-state, SRAM edges and fan-in, flat timing |
+| `scripts/` | the project's own checks: floorplan, trunks, scan shift, four-state, SRAM edges and fan-in, flat timing; and the layer capacitance fit |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, design review, models, integration notes |
 | `runs/` | run table, run records and layout pictures |
