@@ -713,15 +713,15 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
    * - signoff-12
      - c7a16fa, on signoff-12's partition views
      - ntg_top
-     - from the floorplan; routed, repaired and first ECO round with DRC 0; stopped in the second ECO round, no GDS and no sign-off
+     - from the floorplan to GDS with router DRC 0; trunk check fails on 4 pin-access wires; no sign-off
      - 18,477 synthesized
      - not recorded
      - not recorded
-     - +0.269 (ECO)
-     - 0 (ECO)
-     - +0.041 (ECO)
+     - +0.206 (final stage)
+     - 0 (final stage)
+     - +0.051 (final stage)
      - 0
-     - 0 (ECO stage)
+     - 0 (router)
 
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,

@@ -184,14 +184,26 @@ The floorplan checks pass on both placed levels (``scripts/check_floorplan.tcl``
 channels with no top cell inside, the strip at 33.3% and the partition at 52.6%, and every
 scan chain balanced.
 
-The run was stopped at the end of the working session, during the top's second ECO round
-(``eco_round``). The build folder keeps the finished stages, so the next run of the top
-starts from that round if the content stamps match.
+The second ECO round routed 2 nets again, and the diode stage added 67 diodes that the
+repair and ECO buffers had left out and routed 69 nets again, each with DRC 0. The final
+stage and the GDS were written at 23:37:
+
+::
+
+    RESULT ntg_top final slow setup_wns 0.206 ns tns 0.00 ns
+    RESULT ntg_top final slow hold_wns 0.150 ns tns 0.00 ns
+    RESULT ntg_top final fast hold_wns 0.051 ns tns 0.00 ns
+    RESULT ntg_top final insertion_slow_ns mean 2.849 min 2.608 max 3.183 skew 0.574 (latest edge, 5006 registers)
+    RESULT ntg_top final sram_advance u_route.u_table.u_macro 1.022 ns
+    RESULT ntg_top final sram_advance u_stats.u_table.u_macro 0.958 ns
+
+The trunk check on the final database gives the same 4 pin-access wires as on the trunk route,
+and passes the rest: 49 trunk nets from ``axi_aclk`` and ``clk`` to all 68 clock gates and
+partition ``clk`` pins, every one routed and with the rule.
 
 Not run
 -------
 
-On the top of the current RTL: the second ECO round, the diode and final stages, the GDS and
-the hand-off views, the top's sign-off, flat and boundary timing, ``make check-trunks`` and
-``make check-antennas`` on its final database and GDS. The stricter antenna reading ran on the
+On the top of the current RTL: its sign-off, the hand-off views, flat and boundary timing and
+``make check-antennas``. The run ended with the working session after the top's GDS. The stricter antenna reading ran on the
 partition alone.

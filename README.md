@@ -15,12 +15,12 @@ registers. Each partition has three SRAMs and the top two, 14 in all.
 is now cleared only just after a clock edge, while every SRAM's inputs are held (see below).
 The partition of this RTL was last laid out in run [signoff-12](runs/signoff-12.rst), from
 synthesis at commit e7cf1fd, and its sign-off gives SIGNOFF OPEN on `mutants` alone (25 of 30
-against a bar of 26). The top's back end on that partition was stopped in its second ECO round,
-with setup and hold met on its extracted wires, so no top of this RTL has a GDS or a sign-off. The
-last finished layout of the top is signoff-9's, built at commit 9c2b9ac with the reset that
-races, and the top's figures below are its. The project's trunk check fails that top on 12 short Metal4 wires at 0.20 um
-where the trunk meets each partition's `clk` pin; on the new top's trunk route, with the
-partition's pin on a track, it fails on 4. The stricter antenna reading fails both levels over
+against a bar of 26). The top of this RTL was laid out on that partition in the same run, to its GDS with DRC 0 in
+every route and setup and hold met in its final stage, but its sign-off has not run, so it is
+not signed off. The last top with a sign-off is signoff-9's, built at commit 9c2b9ac with the
+reset that races, and the top's figures below are its. The project's trunk check fails that top on 12 short Metal4 wires at 0.20 um
+where the trunk meets each partition's `clk` pin; on the new top, with the partition's pin on
+a track, it fails on 4. The stricter antenna reading fails both levels over
 its limit of 200, at up to 248.4 in the partition (see Open items).
 
 Release 1.0 (commit b972e8a, run [release-1.0](runs/release-1.0.rst)) is the last layout signed
@@ -111,18 +111,18 @@ figures:
 - **Top layout of the current RTL** (run [signoff-12](runs/signoff-12.rst)). The edge-aligned
   core reset changes every stage of both levels. The partition is laid out and signed off up to
   its mutants (below). The top was built from its floorplan on the partition's new views,
-  routed with DRC 0, and repaired and given its first slew ECO on its extracted wires with DRC
-  0 and setup and hold met (+0.269 ns, +0.150 ns at slow and +0.041 ns at fast). The run was
-  stopped during the second ECO round, so the top's diode and final stages, its GDS and
-  sign-off, flat and boundary timing and the trunk and antenna checks on its final database
-  have not run. The floorplan checks and the scan shift pass on its placed database. The
-  top's rows above are signoff-9's, on the earlier reset.
+  and taken through its repair, ECO, diode and final stages to its GDS, with DRC 0 in every
+  route. Its final stage reads setup +0.206 ns and hold +0.150 ns at slow and +0.051 ns at
+  fast. Its sign-off, hand-off views, flat and boundary timing and the stricter antenna reading
+  have not run; the trunk check fails it as below, and the floorplan checks and the scan
+  shift pass on its placed database. The top's rows above are signoff-9's, on the earlier
+  reset.
 - **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails signoff-9's
   final top on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
   three on each `clk_partition_u_port` net where it meets its partition's `clk` pin (a Metal4
   pin of 0.40 x 2.00 um). With the partition's pin on a Metal4 track the trunk now runs
-  straight down the pin's track at 0.40 um, and the check on the new top's trunk route finds
-  one wire on each of those nets, 0.20 um wide and 2.20 um long, where the router's pin access
+  straight down the pin's track at 0.40 um, and the check on the new top's final database
+  finds one wire on each of those nets, 0.20 um wide and 2.20 um long, where the router's pin access
   enters the pin at the default width. No fix is in the flow yet. Every other trunk wire
   passes.
 - **Partition mutants** (`port_engine:mutants:all`). The benches catch 25 of 30 mutants against
