@@ -130,7 +130,7 @@ FINAL_FROM_ntg_top = diodes
 
 define back_end
 $(eval $(call stage,$(1),cts,$(FLOW_DIR)/scripts/cts.tcl,$(BUILD)/$(1)/placed.odb,$(FLOW_DIR)/scripts/corners.tcl $(if $(filter ntg_top,$(1)),$(FLOW_DIR)/ntg_top/clock.tcl)))
-$(eval $(call stage,$(1),groute,$(FLOW_DIR)/scripts/groute.tcl,$(BUILD)/$(1)/cts.odb,$(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/trunks.tcl $(FLOW_DIR)/$(1)/antennas.tcl))
+$(eval $(call stage,$(1),groute,$(FLOW_DIR)/scripts/groute.tcl,$(BUILD)/$(1)/cts.odb,$(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/trunks.tcl $(FLOW_DIR)/$(1)/antennas.tcl $(FLOW_DIR)/scripts/sram_diodes.tcl))
 $(eval $(call stage,$(1),trunks,$(FLOW_DIR)/scripts/trunk_route.tcl,$(BUILD)/$(1)/groute.odb,$(FLOW_DIR)/scripts/trunks.tcl))
 $(eval $(call stage,$(1),routed,$(FLOW_DIR)/scripts/route.tcl,$(BUILD)/$(1)/trunks.odb,$(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/trunks.tcl))
 $(eval $(call extraction,$(1),routed))

@@ -50,6 +50,8 @@ foreach {net box} $targets {
     incr count
 }
 puts "RESULT $level partition_diodes $count"
+
+source flow/scripts/sram_diodes.tcl
 global_connect
 detailed_placement
 check_placement

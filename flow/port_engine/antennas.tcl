@@ -20,6 +20,8 @@ foreach bterm [$block getBTerms] {
     incr count
 }
 puts "RESULT $level input_diodes $count"
+
+source flow/scripts/sram_diodes.tcl
 global_connect
 detailed_placement
 check_placement

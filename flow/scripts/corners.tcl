@@ -118,3 +118,142 @@ proc report_clock_figures {stage} {
             $level $stage $name [expr {[mean $neighbours] - $arrival}] $arrival [llength $neighbours] [mean $neighbours]]
     }
 }
+
+# CLOCK NETS
+# Clock buffers and gates pass the clock on from these inputs.
+proc clock_output {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_*lgcp* $master] && $pin eq "CLK"} {
+        return [$inst findITerm GCLK]
+    }
+    if {[regexp {^sg13g2_buf_} $master] && $pin eq "A"} {
+        return [$inst findITerm X]
+    }
+    return NULL
+}
+
+# Clock nets from net down to the registers
+proc clock_net_walk {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set output [clock_output $iterm]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend nets {*}[clock_net_walk [$output getNet]]
+        }
+    }
+    return $nets
+}
+
+# Clock nets below clk and axi_aclk with a load over target at the slow
+# corner, each with its worst slew
+proc clock_slew_misses {target} {
+    set block [ord::get_db_block]
+    set misses {}
+    foreach port {clk axi_aclk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} continue
+        foreach net [clock_net_walk [$bterm getNet]] {
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+                set worst [expr {max($worst, $slew)}]
+            }
+            if {$worst > $target} {
+                lappend misses $net $worst
+            }
+        }
+    }
+    return $misses
+}
+
+# CLOCK SLEW
+# repair_design leaves clock nets alone, while the SDC holds every clock
+# path to 0.4 ns. Routed, run signoff-12 read 0.624 ns at the slow corner on
+# the inputs of a gated subtree's third level (28 pins) and 0.559 ns on the
+# aclk root buffer at the top, each at the end of a long net from a weak or
+# distant driver. Each clock net whose slow-corner slew at a load is over
+# clock_slew_target gets a sg13g2_buf_16 for its driver where the driver is
+# a smaller buffer. Behind a clock gate a sg13g2_buf_16 goes beside the
+# gate, and behind a port or a sg13g2_buf_16 one goes halfway to each load
+# beyond clock_reach, or to a single load. The target leaves room for the
+# routed wires.
+set clock_slew_target 0.30   ;# ns, at the slow corner
+set clock_reach 150.0        ;# um
+
+# A sg13g2_buf_16 in front of some loads of a clock net, at x y in
+# database units
+proc insert_clock_buffer {net loads x y} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+        -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_slew -net_name clknet_slew
+}
+
+proc repair_clock_slew {target stage wires} {
+    global level clock_reach
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 4} {incr round} {
+        estimate_parasitics -$wires
+        set misses [clock_slew_misses $target]
+        if {![llength $misses]} break
+        if {$wires eq "global_routing"} {
+            global_route -start_incremental
+        }
+        set resized 0
+        set buffered 0
+        foreach {net worst} $misses {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver ne "NULL" && [regexp {^sg13g2_buf_(1|2|4|8)$} [[[$driver getInst] getMaster] getName]]} {
+                replace_cell [[$driver getInst] getName] sg13g2_buf_16
+                incr resized
+                continue
+            }
+            set loads [lmap iterm [$net getITerms] {
+                expr {[$iterm isInputSignal] ? $iterm : [continue]}
+            }]
+            if {$driver ne "NULL" && [string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+                lassign [[$driver getInst] getLocation] x y
+                insert_clock_buffer $net $loads $x $y
+                incr buffered
+                continue
+            }
+            if {$driver eq "NULL"} {
+                set box [[lindex [$net getBTerms] 0] getBBox]
+                set driver_x [$box xMin]
+                set driver_y [$box yMin]
+            } else {
+                lassign [[$driver getInst] getLocation] driver_x driver_y
+            }
+            set reach [ord::microns_to_dbu $clock_reach]
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] x y
+                if {[llength $loads] > 1 && abs($x - $driver_x) + abs($y - $driver_y) < $reach} continue
+                insert_clock_buffer $net [list $iterm] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+                incr buffered
+            }
+        }
+        if {$wires eq "global_routing"} {
+            detailed_placement
+            global_route -end_incremental
+        }
+        puts [format "RESULT %s %s clock slew round %d: %d nets over %.3f ns, %d drivers resized, %d buffers" \
+            $level $stage $round [expr {[llength $misses] / 2}] $target $resized $buffered]
+    }
+    estimate_parasitics -$wires
+    set worst 0.0
+    set count 0
+    foreach {net slew} [clock_slew_misses 0.0] {
+        set worst [expr {max($worst, $slew)}]
+        incr count [expr {$slew > $target}]
+    }
+    puts [format "RESULT %s %s clock slew %d nets over %.3f ns, worst %.3f ns" $level $stage $count $target $worst]
+}

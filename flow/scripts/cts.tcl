@@ -41,7 +41,10 @@ foreach inst [$block getInsts] {
 # above its utilization target. Clock gates are clustered within 200 um:
 # the builder's own limit was 1,569 um, its gate-tree leaf nets spanned up
 # to 513 um, and the mean insertion came out 0.04 ns later (run trial-10).
-set cts_buffer_distance 500.0    ;# um
+# Buffers stand at most 300 um apart along the tree's wires: at 500 um the
+# root net of a gated subtree reached 0.49 ns of slew at slow on the global
+# route, and 0.624 ns routed (runs trial-25 and signoff-12).
+set cts_buffer_distance 300.0    ;# um
 set gate_cluster_diameter 200    ;# um
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
@@ -50,19 +53,6 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
 set_propagated_clock [all_clocks]
 
 # CLOCK TREE WALK
-proc clock_output {iterm} {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match sg13g2_*lgcp* $master] && $pin eq "CLK"} {
-        return [$inst findITerm GCLK]
-    }
-    if {[regexp {^sg13g2_buf_} $master] && $pin eq "A"} {
-        return [$inst findITerm X]
-    }
-    return NULL
-}
-
 # Fills ::children (clock cell to the clock cells it drives), ::registers
 # (clock cell to the register clock pins below it), ::direct (clock cell to
 # the register clock pins on its own net) and ::gated (clock cell to 1 when
@@ -319,6 +309,8 @@ proc pad_branches {clock_port skew pad_delay} {
     puts [format "RESULT %s cts padded %s registers %.3f to %.3f ns" $level $clock_port $earliest $latest]
 }
 
+# CLOCK SLEW
+repair_clock_slew $clock_slew_target cts placement
 if {$level eq "ntg_top"} {
     source flow/ntg_top/clock.tcl
 }
@@ -333,6 +325,10 @@ if {$level eq "port_engine"} {
     pad_branches clk $clock_skew $pad_delay
     detailed_placement
 }
+
+# The branches and pads added since the first pass are repaired too.
+repair_clock_slew $clock_slew_target cts placement
+detailed_placement
 
 # TIMING WITH THE BUILT TREE
 # Port budgets count from the mean clock arrival of the registers, which

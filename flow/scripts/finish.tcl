@@ -97,3 +97,18 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# CLOCK SLEW
+# The SDC holds clock paths to 0.4 ns, which the extracted clock nets are
+# read against here, each with its worst load at either corner.
+set clock_slew_limit 0.4   ;# ns
+set worst_clock_slew 0.0
+set clock_slew_misses 0
+foreach {net slew} [clock_slew_misses 0.0] {
+    set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
+    if {$slew > $clock_slew_limit} {
+        puts [format "RESULT %s final clock_slew_miss %s %.3f ns" $level [$net getName] $slew]
+        incr clock_slew_misses
+    }
+}
+puts [format "RESULT %s final clock_slew worst %.3f ns, %d nets over %.3f ns" $level $worst_clock_slew $clock_slew_misses $clock_slew_limit]

@@ -65,6 +65,12 @@ puts "RESULT $level groute untrunked overflow $overflow"
 estimate_parasitics -global_routing
 report_corner_slacks groute_first
 
+# CLOCK SLEW ON ROUTED WIRES
+# The placement estimate read the root nets of the gated subtrees at a third
+# of their global-route slew (0.16 against 0.49 ns, trial-25), so clock slew
+# is repaired again on the global route.
+repair_clock_slew $clock_slew_target groute global_routing
+
 # REPAIR ON ROUTED WIRES
 # Setup reads worse here than after the tree, so only what the routed wires
 # break is repaired, and the moved cells are routed again.
