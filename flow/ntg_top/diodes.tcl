@@ -35,6 +35,27 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SRAM INPUT DIODES
+# Likewise for each untied SRAM input, whose diode from the global route may
+# now sit behind a repair buffer.
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] eq "A_CLK"} continue
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            lappend targets $net $iterm
+        }
+    }
+}
+
 remove_fillers
 take_snapshot $block
 lock_cells $block
@@ -64,7 +85,7 @@ foreach {net pin} $targets {
     [$cell findITerm A] connect $net
     lappend added "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
-puts "RESULT $level diodes partition_pins [expr {[llength $targets] / 2}] added [llength $added] $added"
+puts "RESULT $level diodes partition_and_sram_pins [expr {[llength $targets] / 2}] added [llength $added] $added"
 global_connect
 legalize_changed_cells $block
 
