@@ -43,6 +43,43 @@ take_snapshot $block
 lock_cells $block
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
 global_route -start_incremental
+
+# CLOCK SLEW ECO
+# The repairs before routing hold clock nets to 0.30 ns on estimates, and
+# extraction can still read a net close to the SDC's 0.4 ns (signoff-13:
+# 0.397 ns on the root net of a gated subtree of the routed partition). A
+# clock net over eco_clock_slew_target at slow, other than a trunk net, gets
+# a sg13g2_buf_16 for a smaller driver, or else a sg13g2_buf_16 halfway to
+# each load beyond clock_reach, and is routed again with the rest.
+set eco_clock_slew_target 0.36   ;# ns
+set clock_fixes 0
+foreach {net slew} [clock_slew_misses $eco_clock_slew_target] {
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    unset_dont_touch [get_nets [$net getName]]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} continue
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} [[[$driver getInst] getMaster] getName]]} {
+        replace_cell [[$driver getInst] getName] sg13g2_buf_16
+        incr clock_fixes
+    } else {
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) < [ord::microns_to_dbu $clock_reach]} continue
+            insert_clock_buffer $net [list $iterm] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+            incr clock_fixes
+        }
+    }
+    puts [format "RESULT %s %s clock_slew %s %.3f ns" $level $eco_stage [$net getName] $slew]
+}
+puts "RESULT $level $eco_stage clock_slew_fixes $clock_fixes"
+
 repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # HOLD
