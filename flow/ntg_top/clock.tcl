@@ -69,6 +69,10 @@ set tree_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"
 foreach iterm $partition_clock_pins {
     $iterm connect $root_net
 }
+# The tree's first clock slew pass has estimated the wires, and a buffer
+# inserted on the root net before they are estimated again stops the
+# estimator (EST-0104).
+estimate_parasitics -placement
 set pin_y 0.0
 set partition_buffers {}
 foreach iterm $partition_clock_pins {
