@@ -723,9 +723,35 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (router)
 
+   * - trial-25
+     - 4878fbc (buffer distance 500, 200 and 300 um), on signoff-12's placed partition
+     - port_engine
+     - clock tree and global route only: worst clock net 0.491 ns on the global route at 500 um, 0.431 ns at 200 um; insertion 1.473, 1.688 and 1.554 ns at the tree stage
+     - 30,875 synthesized
+     - not recorded
+     - not recorded
+     - +0.056 (global route, 200 um)
+     - 0
+     - -0.200 (global route, 200 um)
+     - 0
+     - not routed
+
+   * - signoff-13
+     - b5dba18
+     - port_engine
+     - from synthesis, clock-path slew repairs and SRAM input diodes; to GDS with router DRC 0; worst clock net 0.337 ns; SIGNOFF OPEN: 28 passed, open on mutants (25 of 30, pending)
+     - 30,875 synthesized
+     - 780,978
+     - 56.2%
+     - +0.339
+     - 0
+     - +0.092
+     - 0
+     - 0 (deck and routing pass)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,
 :doc:`trial-12`, :doc:`trial-13`, :doc:`signoff-4`, :doc:`trial-14`, :doc:`trial-15`, :doc:`signoff-5`, :doc:`signoff-6`,
 :doc:`trial-16`, :doc:`trial-17`, :doc:`trial-18`,
-:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`, :doc:`signoff-9`, :doc:`signoff-10`, :doc:`signoff-11`, :doc:`signoff-12`.
+:doc:`trial-19`, :doc:`signoff-7`, :doc:`trial-20`, :doc:`release-1.0`, :doc:`trial-21`, :doc:`trial-22`, :doc:`trial-23`, :doc:`trial-24`, :doc:`signoff-8`, :doc:`signoff-9`, :doc:`signoff-10`, :doc:`signoff-11`, :doc:`signoff-12`, :doc:`trial-25`, :doc:`signoff-13`.

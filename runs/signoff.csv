@@ -18,15 +18,15 @@ ntg_top,wire_length_um,3.67027e+06
 port_engine,bench_packet_cycles,32
 port_engine,bench_workload_end_ns,61345
 port_engine,bench_workload_start_ns,49345
-port_engine,cell_area_um2,788565
+port_engine,cell_area_um2,780978
 port_engine,core_area_um2,2.11402e+06
 port_engine,die_area_um2,2.11402e+06
 port_engine,excepted_endpoints,0
 port_engine,exceptions,4
-port_engine,hold_slack_ns,0.091536
+port_engine,hold_slack_ns,0.092026
 port_engine,period_ns,10
-port_engine,power_mw,32.0842
-port_engine,setup_slack_ns,0.380785
+port_engine,power_mw,31.9673
+port_engine,setup_slack_ns,0.338901
 port_engine,synth_cells,30875
 port_engine,timed_endpoints,41618
-port_engine,wire_length_um,3.29527e+06
+port_engine,wire_length_um,3.25371e+06

@@ -1,0 +1,92 @@
+signoff-13: clock-path slew and SRAM input diodes
+=================================================
+
+Signoff-12 met the grade's 0.8 ns slew on every pin, but not the SDC's 0.4 ns on clock paths:
+routed, its partition read 0.624 ns at slow on 28 inputs of the third level of the gated
+subtrees (``clkbuf_3_0__f_u_check/g_row[0].row_clk/A`` the worst), and its top 0.559 ns on the
+``axi_aclk`` root buffer and 0.460 ns on ``clkbuf_near6569/A``. Sign-off's electrical check
+passed that partition, and the top had no sign-off. The stricter antenna reading, with the SRAM's own
+metal and gates, found 248.4 on Metal3 behind ``A_ADDR[7]`` of the expected-sequence SRAM.
+
+The build folder was empty, so both levels were built again from synthesis, the partition at
+``THREADS=8`` and the top at ``THREADS=10``, with these changes (commits 4878fbc to b5dba18):
+
+- The tree builder places buffers at most 300 um apart along its wires, not 500 um
+  (trial-25). At 500 um one sg13g2_buf_16 drove a gated subtree's eight third-level buffers
+  over its whole spread.
+- ``repair_clock_slew`` holds every clock net to 0.30 ns at slow, at the tree stage on
+  placement estimates and again on the first global route, by upsizing a driver to
+  sg13g2_buf_16 or by repeaters halfway to the far loads. Each ECO round does the same on the
+  extracted wires for a net over 0.36 ns, trunk nets aside, and the final stage reports every
+  clock net over 0.4 ns.
+- Both levels place a diode straight below each untied SRAM input at global routing, and the
+  top's diode stage adds one where a repair buffer has cut the SRAM pin off from it.
+- At the top, the tree stage's clock script estimates the wires again after joining the
+  partition clock pins; the first try stopped there with EST-0104.
+
+Partition
+---------
+
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+Stage                  cts         groute      routed      repaired    eco         final
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+Setup WNS, slow (ns)   +0.182      +0.056      -0.051      +0.259      +0.258      +0.249
+Hold WNS, slow (ns)    +0.119      -0.004      -0.141      +0.124      +0.122      +0.160
+Hold WNS, fast (ns)    +0.035      -0.063      -0.101      -0.062      -0.062      +0.050
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The routed, repaired and eco columns are read from each stage's extracted wires. The detailed
+route ended with 0 violations, and the repair stage touched 1,248 nets. On the global route one
+clock net was over 0.30 ns and took two repeaters. After the repair stage, extraction read
+0.413 ns on ``clknet_0_u_check/g_row[26].row_clk``, the root net of a gated subtree, and the
+first ECO round put a repeater halfway to each of its eight loads:
+
+::
+
+    RESULT port_engine groute clock slew round 1: 1 nets over 0.300 ns, 0 drivers resized, 2 buffers
+    RESULT port_engine groute clock slew 0 nets over 0.300 ns, worst 0.257 ns
+    RESULT port_engine eco clock_slew clknet_0_u_check\/g_row\[26\].row_clk 0.413 ns
+    RESULT port_engine eco clock_slew_fixes 8
+    RESULT port_engine eco_round clock_slew_fixes 0
+    RESULT port_engine utilization 56.2% (1187593 um2 of cells and macros in 2114023 um2)
+    RESULT port_engine final insertion_slow_ns mean 1.656 min 1.452 max 1.894 skew 0.443 (latest edge, 6820 registers)
+    RESULT port_engine final boundary_insertion_slow_ns 1.614 min 1.532 max 1.792 registers 291
+    RESULT port_engine final clock_slew worst 0.337 ns, 0 nets over 0.400 ns
+
+The SRAM clock advance is 1.120, 0.657 and 0.667 ns in the final stage (stream, in-flight and
+expected-sequence tables). The stream table is 0.02 ns over the plan's 1.1 ns: its flops gained
+the deeper tree's delay, while the repeaters on the SRAM branch went to the two far SRAMs only.
+
+The stricter antenna reading of the partition's GDS no longer finds a gate inside an SRAM. The
+243 diodes below the SRAM inputs cleared the 248.4 behind ``A_ADDR[7]``, and two gates of the
+in-flight table's logic remain just over the limit, from Metal4 and Metal5 up:
+
+::
+
+    ANTENNA GATE port_engine at 352.660 747.110 um: ratio 201.1 (Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2)
+    ANTENNA GATE port_engine at 573.385 720.260 um: ratio 200.9 (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2)
+    ANTENNA FAIL port_engine: 4 gate shapes over the limit, worst ratio 201.1
+
+The two gates are ``u_inflight/_3467_`` and ``u_inflight/_3427_`` (sg13g2_mux2_1).
+
+Sign-off of the partition (``signoff run signoff/port_engine.toml -j 4 --record``, 93 minutes
+beside the top's route) gives SIGNOFF OPEN with 28 checks passed, open only on ``mutants``
+(25 of 30, the same five survivors as signoff-10 to signoff-12, pending). Its figures against
+signoff-12:
+
+===================================  ==============  ==============
+Partition sign-off                   signoff-12      signoff-13
+===================================  ==============  ==============
+Setup slack, slow (ns)               +0.381          +0.339
+Hold slack (ns)                      +0.092          +0.092
+Clock latency, slow (ns)             1.42            1.51
+Clock skew (ns)                      0.637           0.405
+Port skew (ns)                       0.440           0.212
+Power (mW)                           32.08           31.97
+Static IR drop                       0.078%          0.053%
+Cell area (um2)                      788,565         780,978
+Trunk nets (``check_trunks``)        43, pass        30, pass
+===================================  ==============  ==============
+
+.. image:: images/signoff-13_port_engine_routed.png
+   :width: 600

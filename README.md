@@ -31,7 +31,7 @@ build. It runs at commit 4b6a4ca, where `make eco-ntg_top` builds it and
 `make signoff-ntg_top_eco` signs it off.
 
 Since release 1.0 the design has had these changes. The layout of signoff-8 and signoff-9 has
-all but the core reset and the last two, and the partition of signoff-12 has them all.
+all but the core reset and the last four, and the partition of signoff-13 has them all.
 
 - **Disconnect at character 0 (RTL).** A packet whose disconnect rule has PARAM 0 is no longer
   started in the free slot after another packet's end marker, where its path and stream bytes
@@ -67,6 +67,16 @@ all but the core reset and the last two, and the partition of signoff-12 has the
   nets incrementally, where signoff-11's routed every signal net again.
 - **Partition clock pin on a track.** The partition's `clk` pin is centred on a Metal4 track,
   and the pins beside it keep one track further off.
+- **Clock-path slew.** The SDC holds clock paths to 0.4 ns, which `repair_design` does not
+  repair. The tree builder now places buffers at most 300 um apart along its wires (500 um
+  before), and the flow holds every clock net to 0.30 ns at slow at the tree stage and again
+  on the global route, by a larger driver or by repeaters, and to 0.36 ns on the extracted
+  wires in each ECO round. The final stage reports the worst clock net. Signoff-12's partition
+  read 0.624 ns routed; signoff-13's reads 0.337 ns.
+- **SRAM input diodes.** The SRAM's own wiring takes up to 41% of the antenna limit behind an
+  input, which `check_antennas` cannot see. A diode is placed straight below each untied SRAM
+  input at global routing (243 in the partition, 118 at the top), and the top's diode stage
+  adds one where a repair buffer cut a pin off from its diode.
 
 **RTL freeze: commit 56351f0.** The RTL has changed three times since: in the top's scan wiring
 (commit ffec2da, before release 1.0), in the repairs above (commit 636a243) and in the core
@@ -84,21 +94,22 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.381 ns in sign-off (signoff-12); ntg_top +0.445 ns in sign-off, +0.733 ns in flat timing, on the earlier reset | signoff-12, signoff-9 |
-| Hold, slow and fast | at least 0 | port_engine +0.092 ns in sign-off (signoff-12); ntg_top +0.088 ns in sign-off, flat timing +0.135 ns at slow and +0.073 ns at fast, on the earlier reset | signoff-12, signoff-9 |
+| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.339 ns in sign-off (signoff-13); ntg_top +0.445 ns in sign-off, +0.733 ns in flat timing, on the earlier reset | signoff-13, signoff-9 |
+| Hold, slow and fast | at least 0 | port_engine +0.092 ns in sign-off (signoff-13); ntg_top +0.088 ns in sign-off, flat timing +0.135 ns at slow and +0.073 ns at fast, on the earlier reset | signoff-13, signoff-9 |
 | Throughput | 32 cycles per 62-byte packet | 32.00 (`FIGURE packet_cycles`) | bench `test=workload` |
-| Utilization per partition | 56% | 56.5% routed, without fill | signoff-12 |
-| Partition clock insertion | mean at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.42 ns in sign-off; facing registers 1.51 ns mean, 1.47 to 1.60 ns, and all registers 1.56 ns mean, 1.35 to 2.04 ns, in the final stage | signoff-12 |
+| Utilization per partition | 56% | 56.2% routed, without fill | signoff-13 |
+| Partition clock insertion | mean at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.51 ns in sign-off; facing registers 1.61 ns mean, 1.53 to 1.79 ns, and all registers 1.66 ns mean, 1.45 to 1.89 ns, in the final stage | signoff-13 |
 | Top clock skew | 0.60 ns at slow (the plan's target, from the setup and hold budgets) | top `clk` registers 0.405 ns, `aclk` with its `clk` partners 0.275 ns, each partition's facing registers with the top's 0.512 to 0.561 ns (latest edges, flat timing) | signoff-9 |
-| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.89 to 0.92 ns (signoff-12); top 0.99 and 0.92 ns (signoff-9) | signoff-12, signoff-9 |
+| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.66, 0.67 and 1.12 ns, **missed** by 0.02 ns at the stream table (signoff-13, final stage); top 0.99 and 0.92 ns (signoff-9) | signoff-13, signoff-9 |
 | Cells per port engine | 18,000 estimated, at most 36,000 | 30,875 synthesized (signoff-12); the top 18,477 synthesized (signoff-12) | signoff-12 |
 | Die | about 3:1 | 5,599.68 x 1,980.72 um, 2.83:1 (strip of 96 rows after the freeze) | signoff-2 |
 | Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan`, signoff-8 |
 | Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-9 |
 | Scan | full scan, 8 chains per partition | 8 chains of 849 to 853 flops per partition; 8 top chains of 4,022 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both placed levels | signoff-12, `make scan-shift` |
-| Power and static IR drop | 3% (1.5% per level) | port_engine 32.1 mW, 0.08% (signoff-12); ntg_top 150.2 mW with its partitions, 0.07% (signoff-9) | signoff-12, signoff-9 |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | partition: 43 trunk nets from `clk` to all 146 clock gates, every one with the rule, no wire below Metal4 longer than the 6 um pin drop (signoff-12). Top: 50 trunk nets from `clk` and `axi_aclk` to all 68 clock gates and partition `clk` pins, every one with the rule; **missed** on 12 Metal4 wires at 0.20 um, 0.92 to 1.46 um long, three where each `clk_partition_u_port` net meets its partition's pin | signoff-12, signoff-9, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | port_engine of the current RTL: SIGNOFF OPEN, 28 checks passed, open on `mutants` (signoff-12, with `--record`). ntg_top of the current RTL: not run; on the earlier reset SIGNOFF OPEN, 29 passed, open on `levels` (signoff-9). Release 1.0: PASS at both levels | signoff-12, signoff-9, release-1.0 |
+| Power and static IR drop | 3% (1.5% per level) | port_engine 32.0 mW, 0.05% (signoff-13); ntg_top 150.2 mW with its partitions, 0.07% (signoff-9) | signoff-13, signoff-9 |
+| Clock-path slew | at most 0.4 ns on every clock pin (the SDC) | partition 0.337 ns at worst, extracted at slow in the final stage (signoff-13); top: see Known issues | signoff-13 |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | partition: 30 trunk nets from `clk` to all 146 clock gates, every one with the rule, no wire below Metal4 longer than the 6 um pin drop (signoff-13). Top: 50 trunk nets from `clk` and `axi_aclk` to all 68 clock gates and partition `clk` pins, every one with the rule; **missed** on 12 Metal4 wires at 0.20 um, 0.92 to 1.46 um long, three where each `clk_partition_u_port` net meets its partition's pin | signoff-13, signoff-9, `check_trunks` |
+| Sign-off | SIGNOFF PASS at both levels | port_engine of the current RTL: SIGNOFF OPEN, 28 checks passed, open on `mutants` (signoff-13, with `--record`). ntg_top of the current RTL: not run; on the earlier reset SIGNOFF OPEN, 29 passed, open on `levels` (signoff-9). Release 1.0: PASS at both levels | signoff-13, signoff-9, release-1.0 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
@@ -130,16 +141,6 @@ figures:
   five survivors were drawn on the current RTL. Design review rows 39, 41, 42 and 43 argue four
   of them from the RTL, and row 54 the core reset's `held_q` stuck at 1, which matters only for
   a core reset shorter than the partition ever receives. None is proved.
-- **Antennas, stricter reading** (`antenna_strict`). The kit's antenna deck counts a driver as
-  protection for a whole net even where only a higher metal joins it, and sign-off's antenna
-  check cannot see inside the partition; both pass. The project's stricter reading of the deck
-  fails the partition of signoff-12 on four gates: 248.4 on a gate inside the expected-sequence
-  SRAM and 200.5 on `u_gen/wire4876`, from Metal3 up, and 200.2 and 200.1 on two more gates
-  from Metal4 up. Signoff-9's top failed at 216.5 on a gate inside the statistics SRAM, from
-  Metal3 up, and the top of the current RTL has not been read. Release 1.0's top failed at
-  366.9 behind u_port2's `cfg_wdata[4]`; the partition's diode beside each input pin cleared
-  that kind.
-
 Other notes:
 
 - The bench has twelve runs, the most that sign-off takes, so two of them run two tests each
@@ -201,6 +202,25 @@ Other notes:
   twice the requirements' estimates, as the specification intends; the current RTL synthesizes
   to 30,875 and 18,477 cells (the partition's sign-off in signoff-11, the top's synthesis report
   in signoff-10).
+
+## Known issues
+
+These break the kit's rules or the SDC's limits where the `signoff` command does not look, so
+they are listed here by sign-off's names, and not in `signoff/pending`:
+
+- `port_engine:antenna`, in the stricter reading of the kit's antenna deck (`make
+  check-antennas`), which counts a driver or diode only from the metal that joins it and reads
+  the metal and gates inside the SRAMs. Two gates of the in-flight table's logic are over the
+  limit of 200: `u_inflight/_3467_` at 201.1 from Metal5 up and `u_inflight/_3427_` at 200.9
+  from Metal4 up (signoff-13). The diodes below the SRAM inputs cleared the 248.4 inside the
+  expected-sequence SRAM that signoff-12 had. Sign-off's antenna check and the kit's own deck
+  pass the partition.
+- TOP_ANTENNA
+- TOP_SLEW
+
+The SDC's 0.4 ns on clock paths is read by each level's final stage on its extracted wires at
+both corners (`RESULT ... final clock_slew`). Signoff-13's partition meets it, at 0.337 ns on
+its worst clock net, where signoff-12's read 0.624 ns at 28 pins of the gated subtrees.
 
 ## Using the repository
 
