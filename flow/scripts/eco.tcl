@@ -49,8 +49,10 @@ global_route -start_incremental
 # extraction can still read a net close to the SDC's 0.4 ns (signoff-13:
 # 0.397 ns on the root net of a gated subtree of the routed partition). A
 # clock net over eco_clock_slew_target at slow, other than a trunk net, gets
-# a sg13g2_buf_16 for a smaller driver, or else a sg13g2_buf_16 halfway to
-# each load beyond clock_reach, and is routed again with the rest.
+# a sg13g2_buf_16 beside a smaller driver, or else a sg13g2_buf_16 halfway to
+# each load beyond clock_reach, and is routed again with the rest. A smaller
+# driver is not resized here: after replace_cell on the extracted wires,
+# repair_design stopped the top's ECO with EST-0104.
 set eco_clock_slew_target 0.36   ;# ns
 set clock_fixes 0
 foreach {net slew} [clock_slew_misses $eco_clock_slew_target] {
@@ -64,7 +66,8 @@ foreach {net slew} [clock_slew_misses $eco_clock_slew_target] {
     }
     if {$driver eq "NULL"} continue
     if {[regexp {^sg13g2_buf_(1|2|4|8)$} [[[$driver getInst] getMaster] getName]]} {
-        replace_cell [[$driver getInst] getName] sg13g2_buf_16
+        lassign [[$driver getInst] getLocation] x y
+        insert_clock_buffer $net [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] $x $y
         incr clock_fixes
     } else {
         lassign [[$driver getInst] getLocation] driver_x driver_y
