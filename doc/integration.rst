@@ -19,7 +19,10 @@ PARAM 0 can splice two packets, a core reset between clock edges can change an S
 between edges, a core reset can leave an SRAM access computed from partly cleared logic, and
 the top's clock branch to the partitions is not routed as trunk (design review, rows 44 to 48).
 No layout with all four fixes is signed off (see the README for the runs and their state).
-These notes describe release 1.0 until a new layout is signed off.
+Release 1.0 was not read against the SDC's 0.4 ns slew on clock paths, which sign-off does not
+judge, nor with the metal inside its SRAMs in the stricter antenna reading. The later layouts
+of signoff-12 missed both, and the flow now repairs them. These notes describe release 1.0
+until a new layout is signed off.
 
 Pins
 ----

@@ -749,6 +749,19 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0
      - 0 (deck and routing pass)
 
+   * - signoff-13
+     - b5dba18 and 78ecdb3, on signoff-13's partition views
+     - ntg_top
+     - from the floorplan, clock-path slew repairs and SRAM input diodes; routed and repaired with router DRC 0; stopped in the ECO stage, no GDS and no sign-off
+     - 18,477 synthesized
+     - not recorded
+     - not recorded
+     - +0.509 (repaired)
+     - 0 (repaired)
+     - +0.032 (repaired, fast)
+     - 0
+     - 0 (router)
+
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,
 :doc:`trial-9`, :doc:`signoff-2`, :doc:`trial-10`, :doc:`trial-11`, :doc:`signoff-3`,

@@ -90,3 +90,47 @@ Trunk nets (``check_trunks``)        43, pass        30, pass
 
 .. image:: images/signoff-13_port_engine_routed.png
    :width: 600
+
+Top
+---
+
+The top started from its floorplan on the partition's final views at 01:45, at ``THREADS=10``.
+Its first tree stage stopped with EST-0104 in the top's clock script, where a buffer went on
+the root net after the clock slew pass had estimated the wires and the partition clock pins
+had been joined to it. The script now estimates the wires again after joining them
+(b5dba18), and the tree stage passed on a trial of that change on the placed top before the
+stage was run again.
+
+=====================  ==========  ==========  ==========  ==========
+Stage                  cts         groute      routed      repaired
+=====================  ==========  ==========  ==========  ==========
+Setup WNS, slow (ns)   +0.550      +0.710      +0.357      +0.509
+Hold WNS, slow (ns)    +0.226      -0.045      -0.102      +0.069
+Hold WNS, fast (ns)    +0.045      -0.103      -0.043      +0.032
+=====================  ==========  ==========  ==========  ==========
+
+::
+
+    RESULT ntg_top cts clock slew 0 nets over 0.300 ns, worst 0.285 ns
+    RESULT ntg_top partition_diodes 1104
+    RESULT ntg_top sram_input_diodes 118
+    RESULT ntg_top groute clock slew 1 nets over 0.300 ns, worst 0.414 ns
+    RESULT ntg_top route drc_violations 0
+    RESULT ntg_top repair rerouted_nets 601
+    RESULT ntg_top repair drc_violations 0
+    RESULT ntg_top repaired insertion_slow_ns mean 2.877 min 2.688 max 3.103 skew 0.416 (latest edge, 5006 registers)
+
+On the global route the repair did not clear one net of the SRAM branch, ``clk_sram6613``
+into the statistics SRAM's local buffer: each of four repeaters, placed halfway along the
+remaining wire, left the same 0.414 ns at that buffer's input, so the figure did not follow
+the wire there and its cause was not found. Extracted after detailed routing, that net is
+below 0.36 ns, and the worst clock net of the routed top is ``clknet_6_43_0_clk_regs`` at
+0.396 ns.
+
+The first ECO stage resized that net's sg13g2_buf_8 driver and then stopped in
+``repair_design`` with EST-0104. The ECO now places a sg13g2_buf_16 beside a smaller driver
+instead (78ecdb3). Changing ``eco.tcl`` also renewed the partition's ECO stamps, though that
+branch never ran in the partition (its one net had a sg13g2_buf_16 driver and took repeaters).
+The partition's databases from the ECO on, its views and the top's databases up to its
+repaired stage were given new dates in their build order, so that ``make`` kept them, and the
+top's ECO was run again from its repaired stage at 03:50.

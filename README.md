@@ -13,15 +13,18 @@ registers. Each partition has three SRAMs and the top two, 14 in all.
 **Not signed off.** The core reset was changed after the layout of runs
 [signoff-8](runs/signoff-8.rst) and [signoff-9](runs/signoff-9.rst): the logic of both levels
 is now cleared only just after a clock edge, while every SRAM's inputs are held (see below).
-The partition of this RTL was last laid out in run [signoff-12](runs/signoff-12.rst), from
-synthesis at commit e7cf1fd, and its sign-off gives SIGNOFF OPEN on `mutants` alone (25 of 30
-against a bar of 26). The top of this RTL was laid out on that partition in the same run, to its GDS with DRC 0 in
-every route and setup and hold met in its final stage, but its sign-off has not run, so it is
-not signed off. The last top with a sign-off is signoff-9's, built at commit 9c2b9ac with the
-reset that races, and the top's figures below are its. The project's trunk check fails that top on 12 short Metal4 wires at 0.20 um
-where the trunk meets each partition's `clk` pin; on the new top, with the partition's pin on
-a track, it fails on 4. The stricter antenna reading fails both levels over
-its limit of 200, at up to 248.4 in the partition (see Open items).
+The partition of this RTL was last laid out in run [signoff-13](runs/signoff-13.rst), from
+synthesis at commit b5dba18 with the clock-path slew repairs and the SRAM input diodes. Its
+sign-off gives SIGNOFF OPEN on `mutants` alone (25 of 30 against a bar of 26), its worst clock
+net reads 0.337 ns against the SDC's 0.4 ns, and the stricter antenna reading finds two gates
+at 201.1 and 200.9 against its limit of 200 (see Known issues). The top of signoff-13 was
+routed on that partition and repaired with DRC 0, but its run was stopped in its ECO stage,
+so it has no GDS and no sign-off. The top of signoff-12 reached its GDS without these repairs,
+and its layout reads 0.559 ns of clock slew at the `axi_aclk` root buffer. The last
+top with a sign-off is signoff-9's, built at commit 9c2b9ac with the reset that races, and
+the top's figures below are its. The project's trunk check fails that top on 12 short Metal4
+wires at 0.20 um where the trunk meets each partition's `clk` pin; on signoff-12's top, with
+the partition's pin on a track, it fails on 4.
 
 Release 1.0 (commit b972e8a, run [release-1.0](runs/release-1.0.rst)) is the last layout signed
 off at both levels: SIGNOFF PASS for `port_engine` (30 checks) and `ntg_top` (31),
@@ -119,15 +122,14 @@ derates unless stated.
 A level with an open item is not signed off. Open items stand in `signoff/pending` with their
 figures:
 
-- **Top layout of the current RTL** (run [signoff-12](runs/signoff-12.rst)). The edge-aligned
-  core reset changes every stage of both levels. The partition is laid out and signed off up to
-  its mutants (below). The top was built from its floorplan on the partition's new views,
-  and taken through its repair, ECO, diode and final stages to its GDS, with DRC 0 in every
-  route. Its final stage reads setup +0.206 ns and hold +0.150 ns at slow and +0.051 ns at
-  fast. Its sign-off, hand-off views, flat and boundary timing and the stricter antenna reading
-  have not run; the trunk check fails it as below, and the floorplan checks and the scan
-  shift pass on its placed database. The top's rows above are signoff-9's, on the earlier
-  reset.
+- **Top layout of the current RTL** (run [signoff-13](runs/signoff-13.rst)). The edge-aligned
+  core reset and the clock-path slew repairs change every stage of both levels. The partition
+  is laid out and signed off up to its mutants (below). The top was built from its floorplan on
+  the partition's new views, routed and repaired with DRC 0 (setup +0.509 ns, hold +0.069 ns
+  at slow and +0.032 ns at fast, extracted), and its run was stopped in its ECO stage. Its
+  diode and final stages, GDS, sign-off, hand-off views, flat and boundary timing, trunk check
+  and stricter antenna reading have not run. The top's rows above are signoff-9's, on the
+  earlier reset.
 - **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails signoff-9's
   final top on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
   three on each `clk_partition_u_port` net where it meets its partition's `clk` pin (a Metal4
@@ -213,14 +215,20 @@ they are listed here by sign-off's names, and not in `signoff/pending`:
   the metal and gates inside the SRAMs. Two gates of the in-flight table's logic are over the
   limit of 200: `u_inflight/_3467_` at 201.1 from Metal5 up and `u_inflight/_3427_` at 200.9
   from Metal4 up (signoff-13). The diodes below the SRAM inputs cleared the 248.4 inside the
-  expected-sequence SRAM that signoff-12 had. Sign-off's antenna check and the kit's own deck
-  pass the partition.
-- TOP_ANTENNA
-- TOP_SLEW
+  expected-sequence SRAM that signoff-12 had. Sign-off's antenna check passes the partition.
+- `ntg_top:antenna`, in the same reading. Signoff-9's top failed at 216.5 on a gate inside
+  the statistics SRAM, from Metal3 up. No top of the current RTL has been read: signoff-12's
+  has no diodes at its SRAM inputs, and signoff-13's has no GDS.
+- `ntg_top:electrical:slew/*`, the SDC's 0.4 ns on clock paths, at every corner of both modes.
+  Signoff-12's top reads 0.559 ns at slow at the `axi_aclk` root buffer
+  (`clkbuf_0_axi_aclk/A`) and 0.460 ns at `clkbuf_near6569/A`, 4 pins at slow in each mode,
+  and one pin at typical and at fast. Signoff-13's routed top reads 0.396 ns on its worst clock net
+  before its ECO rounds, which buffer any clock net over 0.36 ns; its final stage has not run.
 
 The SDC's 0.4 ns on clock paths is read by each level's final stage on its extracted wires at
 both corners (`RESULT ... final clock_slew`). Signoff-13's partition meets it, at 0.337 ns on
-its worst clock net, where signoff-12's read 0.624 ns at 28 pins of the gated subtrees.
+its worst clock net, where signoff-12's partition read 0.624 ns at 28 pins of its gated
+subtrees.
 
 ## Using the repository
 
