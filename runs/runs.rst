@@ -752,13 +752,13 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
    * - signoff-13
      - b5dba18 and 78ecdb3, on signoff-13's partition views
      - ntg_top
-     - from the floorplan, clock-path slew repairs and SRAM input diodes; routed and repaired with router DRC 0; stopped in the ECO stage, no GDS and no sign-off
+     - from the floorplan, clock-path slew repairs and SRAM input diodes; routed, repaired and first ECO round with router DRC 0; stopped in the second ECO round, no GDS and no sign-off
      - 18,477 synthesized
      - not recorded
      - not recorded
-     - +0.509 (repaired)
-     - 0 (repaired)
-     - +0.032 (repaired, fast)
+     - +0.476 (eco)
+     - 0 (eco)
+     - +0.032 (eco, fast)
      - 0
      - 0 (router)
 

@@ -134,3 +134,13 @@ branch never ran in the partition (its one net had a sg13g2_buf_16 driver and to
 The partition's databases from the ECO on, its views and the top's databases up to its
 repaired stage were given new dates in their build order, so that ``make`` kept them, and the
 top's ECO was run again from its repaired stage at 03:50.
+
+The ECO stage then passed: one repeater beside that driver, 12 detour buffers, 34 nets routed
+again with 0 violations, setup +0.476 ns and hold +0.068 ns at slow and +0.032 ns at fast on
+its extracted wires. Read with the final stage's clock-net walk on those wires, no clock net of
+the top is over 0.30 ns. The second ECO round was running when the session ended the run, so
+the top has no diode or final stage, GDS, sign-off, trunk check or stricter antenna reading.
+
+Not run on signoff-13: the top's later stages and everything after them, flat and boundary
+timing, ``make handoff``, the floorplan checks and the scan shift simulation on the new
+placed databases.

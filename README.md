@@ -18,8 +18,8 @@ synthesis at commit b5dba18 with the clock-path slew repairs and the SRAM input 
 sign-off gives SIGNOFF OPEN on `mutants` alone (25 of 30 against a bar of 26), its worst clock
 net reads 0.337 ns against the SDC's 0.4 ns, and the stricter antenna reading finds two gates
 at 201.1 and 200.9 against its limit of 200 (see Known issues). The top of signoff-13 was
-routed on that partition and repaired with DRC 0, but its run was stopped in its ECO stage,
-so it has no GDS and no sign-off. The top of signoff-12 reached its GDS without these repairs,
+routed on that partition and taken through its first ECO round with DRC 0, but its run was
+stopped in the second round, so it has no GDS and no sign-off. The top of signoff-12 reached its GDS without these repairs,
 and its layout reads 0.559 ns of clock slew at the `axi_aclk` root buffer. The last
 top with a sign-off is signoff-9's, built at commit 9c2b9ac with the reset that races, and
 the top's figures below are its. The project's trunk check fails that top on 12 short Metal4
@@ -125,9 +125,9 @@ figures:
 - **Top layout of the current RTL** (run [signoff-13](runs/signoff-13.rst)). The edge-aligned
   core reset and the clock-path slew repairs change every stage of both levels. The partition
   is laid out and signed off up to its mutants (below). The top was built from its floorplan on
-  the partition's new views, routed and repaired with DRC 0 (setup +0.509 ns, hold +0.069 ns
-  at slow and +0.032 ns at fast, extracted), and its run was stopped in its ECO stage. Its
-  diode and final stages, GDS, sign-off, hand-off views, flat and boundary timing, trunk check
+  the partition's new views, routed and repaired with DRC 0, and its first ECO round passed
+  (setup +0.476 ns, hold +0.068 ns at slow and +0.032 ns at fast, extracted). The run was
+  stopped in its second ECO round. Its diode and final stages, GDS, sign-off, hand-off views, flat and boundary timing, trunk check
   and stricter antenna reading have not run. The top's rows above are signoff-9's, on the
   earlier reset.
 - **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails signoff-9's
@@ -222,8 +222,9 @@ they are listed here by sign-off's names, and not in `signoff/pending`:
 - `ntg_top:electrical:slew/*`, the SDC's 0.4 ns on clock paths, at every corner of both modes.
   Signoff-12's top reads 0.559 ns at slow at the `axi_aclk` root buffer
   (`clkbuf_0_axi_aclk/A`) and 0.460 ns at `clkbuf_near6569/A`, 4 pins at slow in each mode,
-  and one pin at typical and at fast. Signoff-13's routed top reads 0.396 ns on its worst clock net
-  before its ECO rounds, which buffer any clock net over 0.36 ns; its final stage has not run.
+  and one pin at typical and at fast. Signoff-13's routed top read 0.396 ns on its worst clock net,
+  and after its first ECO round no clock net is over 0.30 ns on the extracted wires; its
+  final stage has not run, and no sign-off has read it.
 
 The SDC's 0.4 ns on clock paths is read by each level's final stage on its extracted wires at
 both corners (`RESULT ... final clock_slew`). Signoff-13's partition meets it, at 0.337 ns on
