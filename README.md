@@ -19,12 +19,12 @@ sign-off gives SIGNOFF OPEN on `mutants` alone (25 of 30 against a bar of 26), i
 net reads 0.337 ns against the SDC's 0.4 ns, and the stricter antenna reading finds two gates
 at 201.1 and 200.9 against its limit of 200 (see Known issues). The top of signoff-13 was
 routed on that partition and taken through its first ECO round with DRC 0, but its run was
-stopped in the second round, so it has no GDS and no sign-off. The top of signoff-12 reached its GDS without these repairs,
-and its layout reads 0.559 ns of clock slew at the `axi_aclk` root buffer. The last
-top with a sign-off is signoff-9's, built at commit 9c2b9ac with the reset that races, and
-the top's figures below are its. The project's trunk check fails that top on 12 short Metal4
-wires at 0.20 um where the trunk meets each partition's `clk` pin; on signoff-12's top, with
-the partition's pin on a track, it fails on 4.
+stopped in the second round, so it has no GDS and no sign-off. The top of signoff-12 reached
+its GDS without these repairs, and its layout reads 0.559 ns of clock slew at the `axi_aclk`
+root buffer. The last top with a sign-off is signoff-9's, built at commit 9c2b9ac with the
+reset that races, and the top's figures below are its. The project's trunk check fails that top
+on 12 short Metal4 wires at 0.20 um where the trunk meets each partition's `clk` pin; on
+signoff-12's top, with the partition's pin on a track, it fails on 4.
 
 Release 1.0 (commit b972e8a, run [release-1.0](runs/release-1.0.rst)) is the last layout signed
 off at both levels: SIGNOFF PASS for `port_engine` (30 checks) and `ntg_top` (31),
@@ -127,9 +127,9 @@ figures:
   is laid out and signed off up to its mutants (below). The top was built from its floorplan on
   the partition's new views, routed and repaired with DRC 0, and its first ECO round passed
   (setup +0.476 ns, hold +0.068 ns at slow and +0.032 ns at fast, extracted). The run was
-  stopped in its second ECO round. Its diode and final stages, GDS, sign-off, hand-off views, flat and boundary timing, trunk check
-  and stricter antenna reading have not run. The top's rows above are signoff-9's, on the
-  earlier reset.
+  stopped in its second ECO round. Its diode and final stages, GDS, sign-off, hand-off views,
+  flat and boundary timing, trunk check and stricter antenna reading have not run. The top's
+  rows above are signoff-9's, on the earlier reset.
 - **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails signoff-9's
   final top on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
   three on each `clk_partition_u_port` net where it meets its partition's `clk` pin (a Metal4
