@@ -94,4 +94,141 @@ puts "RESULT $level diodes rerouted_nets [dict size $touched]"
 reroute_nets $block [dict values $touched] $build/$level/diodes_drc.rpt
 
 puts "RESULT $level diodes drc_violations [router_violations $build/$level/diodes_drc.rpt]"
+
+# TRUNK PIN ACCESS
+# The router enters each partition's clk pin from the trunk at the default
+# width, on a path of its own 2.2 um long. Such a path of a trunk net on
+# Metal4 or Metal5 is encoded again with the net's rule, so that it has the
+# trunk width, and the router's checker reads the area around it. A path of
+# 0.8 um or less is a via landing and keeps its width.
+proc trunk_rule_paths {net min_length} {
+    set wire [$net getWire]
+    set rects {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14} {
+            lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+        }
+    }
+
+    # The decoder gives a patch's offsets only by reference, so they are
+    # read from the wire's data above, in the same order.
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set items {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch $op {
+            0 { lappend items [list path [$decoder getLayer] [$decoder getWireType] {}] }
+            1 { lappend items [list junction [$decoder getLayer] [$decoder getWireType] [$decoder getJunctionValue]] }
+            2 { lappend items [list short [$decoder getLayer] [$decoder getWireType] [$decoder getJunctionValue]] }
+            3 { lappend items [list virtual [$decoder getLayer] [$decoder getWireType] [$decoder getJunctionValue]] }
+            4 { lappend items [list point [$decoder getPoint] [$decoder getJunctionId]] }
+            5 { lappend items [list point [$decoder getPoint_ext] [$decoder getJunctionId]] }
+            6 { lappend items [list via [$decoder getVia] [$decoder getJunctionId]] }
+            7 { lappend items [list tech_via [$decoder getTechVia] [$decoder getJunctionId]] }
+            8 {
+                set rects [lassign $rects rect]
+                lappend items [list rect $rect]
+            }
+            9 { lappend items [list iterm [$decoder getITerm]] }
+            10 { lappend items [list bterm [$decoder getBTerm]] }
+            11 { lset items end end+1 [$decoder getRule] }
+            default { error "wire opcode $op on [$net getName]" }
+        }
+    }
+
+    # Paths with a segment longer than min_length, and the extent of each
+    set places [dict create]
+    set long_paths {}
+    set extents [dict create]
+    set path -1
+    set last {}
+    foreach item $items {
+        switch [lindex $item 0] {
+            path {
+                incr path
+                set last {}
+            }
+            junction - short - virtual {
+                incr path
+                set last [dict get $places [lindex $item 3]]
+            }
+            point {
+                set place [lrange [lindex $item 1] 0 1]
+                dict set places [lindex $item 2] $place
+                dict lappend extents $path {*}$place
+                if {[llength $last] && abs([lindex $place 0] - [lindex $last 0]) + abs([lindex $place 1] - [lindex $last 1]) > $min_length} {
+                    lappend long_paths $path
+                }
+                set last $place
+            }
+            via - tech_via {
+                dict set places [lindex $item 2] $last
+            }
+        }
+    }
+
+    set rule [$net getNonDefaultRule]
+    set boxes {}
+    set path -1
+    set junctions [dict create]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach item $items {
+        switch [lindex $item 0] {
+            path - junction - short - virtual {
+                lassign $item kind layer type junction path_rule
+                incr path
+                if {$path_rule eq "" && [$layer getName] in {Metal4 Metal5} && $path in $long_paths} {
+                    set path_rule [$rule getLayerRule $layer]
+                    set xs {}
+                    set ys {}
+                    foreach {x y} [dict get $extents $path] {
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                    lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+                }
+                set rule_arg [expr {$path_rule eq "" ? {} : [list $path_rule]}]
+                switch $kind {
+                    path { $encoder newPath $layer $type {*}$rule_arg }
+                    junction { $encoder newPath [dict get $junctions $junction] $type {*}$rule_arg }
+                    short { $encoder newPathShort [dict get $junctions $junction] $layer $type {*}$rule_arg }
+                    virtual { $encoder newPathVirtualWire [dict get $junctions $junction] $layer $type {*}$rule_arg }
+                }
+            }
+            point { dict set junctions [lindex $item 2] [$encoder addPoint {*}[lindex $item 1]] }
+            via { dict set junctions [lindex $item 2] [$encoder addVia [lindex $item 1]] }
+            tech_via { dict set junctions [lindex $item 2] [$encoder addTechVia [lindex $item 1]] }
+            rect { $encoder addRect {*}[lindex $item 1] }
+            iterm { $encoder addITerm [lindex $item 1] }
+            bterm { $encoder addBTerm [lindex $item 1] }
+        }
+    }
+    $encoder end
+    return $boxes
+}
+
+set margin [ord::microns_to_dbu 5.0]
+set widened {}
+set violations 0
+foreach net [trunk_nets $block] {
+    foreach box [trunk_rule_paths $net [ord::microns_to_dbu 0.80]] {
+        lappend widened [$net getName]
+        lassign $box x_min y_min x_max y_max
+        set report $build/$level/trunk_pins_drc_[llength $widened].rpt
+        file delete $report
+        drt::check_drc -box [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] \
+            [expr {$x_max + $margin}] [expr {$y_max + $margin}]] -output_file $report
+        if {![file exists $report]} {
+            error "check_drc wrote no report for [$net getName]"
+        }
+        incr violations [router_violations $report]
+    }
+}
+puts "RESULT $level diodes trunk_rule_paths [llength $widened] $widened"
+puts "RESULT $level diodes trunk_rule_drc_violations $violations"
+if {$violations} {
+    error "$violations router violations around the trunk paths given the rule"
+}
 save_stage diodes
