@@ -80,8 +80,8 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/$(1).cdl: $(HAN
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(1),$(mode),$(corner),$(2)))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/$(1)/$(1)_$(corner).lib: $(HANDOFF)/$(1)/$(1).func.$(corner).sdc ;))
 
-# The trunk check fails today at both levels, so its verdict is kept as it
-# is. A report without a verdict stops the target.
+# The report keeps the trunk check's verdict, pass or fail, since the
+# hand-off carries it either way. A report without a verdict stops the target.
 $(HANDOFF)/$(1)/$(1)_trunks.rpt: $(HANDOFF_LOG)/$(1)_inputs.stamp $(ROOT)/scripts/check_trunks.tcl
 	cd $(ROOT) && LEVEL=$(1) DATABASE=$(FINAL_DIR_$(1))/final.odb $(OPENROAD) scripts/check_trunks.tcl > $$@.tmp 2>&1; \
 	grep -q "^check_trunks: " $$@.tmp || { tail -20 $$@.tmp; echo "handoff $(1): the trunk check gave no verdict"; exit 1; }

@@ -58,49 +58,16 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 take_snapshot $block
-lock_cells $block
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
-global_route -start_incremental
-
-set index 0
-set added {}
-foreach {net pin} $targets {
-    set box [$pin getBBox]
-    set covered 0
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
-        set diode_box [$iterm getBBox]
-        if {abs([$diode_box xMin] - [$box xMin]) <= $reach && abs([$diode_box yMin] - [$box yMin]) <= $reach} {
-            set covered 1
-            break
-        }
-    }
-    if {$covered} continue
-    while {[$block findInst partition_diode_late_$index] ne "NULL"} {
-        incr index
-    }
-    set cell [odb::dbInst_create $block $diode_master partition_diode_late_$index]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-    lappend added "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-}
-puts "RESULT $level diodes partition_and_sram_pins [expr {[llength $targets] / 2}] added [llength $added] $added"
-global_connect
-legalize_changed_cells $block
-
-set touched [touched_nets $block]
-puts "RESULT $level diodes rerouted_nets [dict size $touched]"
-reroute_nets $block [dict values $touched] $build/$level/diodes_drc.rpt
-
-puts "RESULT $level diodes drc_violations [router_violations $build/$level/diodes_drc.rpt]"
 
 # TRUNK PIN ACCESS
 # The router enters each partition's clk pin from the trunk at the default
 # width, on a path of its own 2.2 um long. Such a path of a trunk net on
 # Metal4 or Metal5 is encoded again with the net's rule, so that it has the
-# trunk width, and the router's checker reads the area around it. A path of
-# 0.8 um or less is a via landing and keeps its width.
+# trunk width, before the trunks are held. A path of 0.8 um or less is a via
+# landing and keeps its width. A signal wire that the wider path comes too
+# close to is routed again around the held trunk. The router's own checker
+# reads a path with a rule at the default width once the trunks are
+# released, so the spacing is measured here from the wires' shapes.
 proc trunk_rule_paths {net min_length} {
     set wire [$net getWire]
     set rects {}
@@ -186,8 +153,10 @@ proc trunk_rule_paths {net min_length} {
                         lappend xs $x
                         lappend ys $y
                     }
-                    lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-                        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+                    set half [expr {[$path_rule getWidth] / 2}]
+                    lappend boxes [list $layer [expr {[tcl::mathfunc::min {*}$xs] - $half}] \
+                        [expr {[tcl::mathfunc::min {*}$ys] - $half}] [expr {[tcl::mathfunc::max {*}$xs] + $half}] \
+                        [expr {[tcl::mathfunc::max {*}$ys] + $half}] [expr {max([$layer getSpacing], [$path_rule getSpacing])}]]
                 }
                 set rule_arg [expr {$path_rule eq "" ? {} : [list $path_rule]}]
                 switch $kind {
@@ -209,26 +178,123 @@ proc trunk_rule_paths {net min_length} {
     return $boxes
 }
 
-set margin [ord::microns_to_dbu 5.0]
+# Nets other than the trunk's with a wire shape or special box on the box's
+# layer closer than its spacing. Each box is {layer x_min y_min x_max y_max
+# spacing}, and a via counts on both of its metal layers.
+proc too_close {a_box b_x_min b_y_min b_x_max b_y_max} {
+    lassign $a_box layer x_min y_min x_max y_max spacing
+    set dx [expr {max(0, $b_x_min - $x_max, $x_min - $b_x_max)}]
+    set dy [expr {max(0, $b_y_min - $y_max, $y_min - $b_y_max)}]
+    expr {$dx * $dx + $dy * $dy < $spacing * $spacing}
+}
+
+proc shape_layers {shape} {
+    if {![$shape isVia]} {
+        return [list [$shape getTechLayer]]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getVia]
+    }
+    list [$via getBottomLayer] [$via getTopLayer]
+}
+
+proc trunk_neighbours {block boxes} {
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "clock_trunk"} continue
+        if {[$net isSpecial]} {
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia]} continue
+                    foreach box $boxes {
+                        if {[$sbox getTechLayer] eq [lindex $box 0]
+                            && [too_close $box [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+                            dict set found [$net getName] $net
+                        }
+                    }
+                }
+            }
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                foreach box $boxes {
+                    if {[lindex $box 0] in [shape_layers $shape]
+                        && [too_close $box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                        dict set found [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set trunk_boxes {}
 set widened {}
-set violations 0
 foreach net [trunk_nets $block] {
     foreach box [trunk_rule_paths $net [ord::microns_to_dbu 0.80]] {
         lappend widened [$net getName]
-        lassign $box x_min y_min x_max y_max
-        set report $build/$level/trunk_pins_drc_[llength $widened].rpt
-        file delete $report
-        drt::check_drc -box [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] \
-            [expr {$x_max + $margin}] [expr {$y_max + $margin}]] -output_file $report
-        if {![file exists $report]} {
-            error "check_drc wrote no report for [$net getName]"
-        }
-        incr violations [router_violations $report]
+        lappend trunk_boxes $box
     }
 }
+set neighbours [trunk_neighbours $block $trunk_boxes]
 puts "RESULT $level diodes trunk_rule_paths [llength $widened] $widened"
-puts "RESULT $level diodes trunk_rule_drc_violations $violations"
-if {$violations} {
-    error "$violations router violations around the trunk paths given the rule"
+puts "RESULT $level diodes trunk_neighbours [dict size $neighbours] [dict keys $neighbours]"
+foreach name [dict keys $neighbours] {
+    if {[[dict get $neighbours $name] isSpecial]} {
+        error "special net $name is closer than its spacing to a trunk path given the rule"
+    }
 }
+
+lock_cells $block
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
+global_route -start_incremental
+
+set index 0
+set added {}
+foreach {net pin} $targets {
+    set box [$pin getBBox]
+    set covered 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+        set diode_box [$iterm getBBox]
+        if {abs([$diode_box xMin] - [$box xMin]) <= $reach && abs([$diode_box yMin] - [$box yMin]) <= $reach} {
+            set covered 1
+            break
+        }
+    }
+    if {$covered} continue
+    while {[$block findInst partition_diode_late_$index] ne "NULL"} {
+        incr index
+    }
+    set cell [odb::dbInst_create $block $diode_master partition_diode_late_$index]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    lappend added "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+puts "RESULT $level diodes partition_and_sram_pins [expr {[llength $targets] / 2}] added [llength $added] $added"
+global_connect
+legalize_changed_cells $block
+
+set touched [dict merge [touched_nets $block] $neighbours]
+puts "RESULT $level diodes rerouted_nets [dict size $touched]"
+reroute_nets $block [dict values $touched] $build/$level/diodes_drc.rpt
+
+puts "RESULT $level diodes drc_violations [router_violations $build/$level/diodes_drc.rpt]"
+set neighbours [trunk_neighbours $block $trunk_boxes]
+puts "RESULT $level diodes trunk_spacing_violations [dict size $neighbours] [dict keys $neighbours]"
+if {[dict size $neighbours]} {
+    error "nets closer than their spacing to a trunk path given the rule: [dict keys $neighbours]"
+}
+
 save_stage diodes
