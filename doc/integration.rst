@@ -18,11 +18,14 @@ Release 1.0 has four faults that are fixed in the RTL and flow since: a disconne
 PARAM 0 can splice two packets, a core reset between clock edges can change an SRAM's inputs
 between edges, a core reset can leave an SRAM access computed from partly cleared logic, and
 the top's clock branch to the partitions is not routed as trunk (design review, rows 44 to 48).
-No layout with all four fixes is signed off (see the README for the runs and their state).
+No layout with all four fixes is signed off. The layout of run signoff-13 has them all, and its
+sign-off gives SIGNOFF OPEN at both levels: the partition on its mutants and the top on its
+levels check, which follows the partition (see the README for the state of each check).
 Release 1.0 was not read against the SDC's 0.4 ns slew on clock paths, which sign-off does not
-judge, nor with the metal inside its SRAMs in the stricter antenna reading. The later layouts
-of signoff-12 missed both, and the flow now repairs them. These notes describe release 1.0
-until a new layout is signed off.
+judge, nor with the metal inside its SRAMs in the stricter antenna reading. Signoff-13 meets
+the slew at both levels, at 0.337 ns in the partition and 0.277 ns at the top, and the
+stricter antenna reading fails its partition at two gates, at 201.1 and 200.9 against 200,
+and so each of the top's four copies, while the top adds no gate of its own. These notes describe release 1.0 until a new layout is signed off.
 
 Pins
 ----

@@ -750,17 +750,17 @@ the clock tree with propagated clocks, at the stage named, and hold also at the 
      - 0 (deck and routing pass)
 
    * - signoff-13
-     - b5dba18 and 78ecdb3, on signoff-13's partition views
+     - b5dba18 to aef943b, on signoff-13's partition views
      - ntg_top
-     - from the floorplan, clock-path slew repairs and SRAM input diodes; routed, repaired and first ECO round with router DRC 0; stopped in the second ECO round, no GDS and no sign-off
-     - 18,477 synthesized
-     - not recorded
-     - not recorded
-     - +0.476 (eco)
-     - 0 (eco)
-     - +0.032 (eco, fast)
+     - from the floorplan, clock-path slew repairs, SRAM input diodes and trunk width at the partition clock pins; to GDS with router DRC 0; worst clock net 0.277 ns; trunk check passes; SIGNOFF OPEN: 29 passed, open on levels (the partition's mutants); boundary timing fails at slow (0.94 ns at the lane outputs)
+     - 18,471 synthesized
+     - 598,977
+     - 85.2% (with the partitions)
+     - +0.471
      - 0
-     - 0 (router)
+     - +0.083 (fast)
+     - 0
+     - 0 (deck and routing pass)
 
 Records: :doc:`trial-1`, :doc:`trial-2`, :doc:`trial-3`, :doc:`trial-4`, :doc:`trial-5`,
 :doc:`trial-6`, :doc:`trial-7`, :doc:`signoff-1`, :doc:`trial-8`,

@@ -56,6 +56,9 @@ first ECO round put a repeater halfway to each of its eight loads:
 The SRAM clock advance is 1.120, 0.657 and 0.667 ns in the final stage (stream, in-flight and
 expected-sequence tables). The stream table is 0.02 ns over the plan's 1.1 ns: its flops gained
 the deeper tree's delay, while the repeaters on the SRAM branch went to the two far SRAMs only.
+The facing registers' mean insertion, 1.614 ns over 291 registers, misses the plan's budget of
+1.6 ns by 0.014 ns (signoff-12: 1.51 ns). It rose with the clock-slew repairs, as sign-off's
+clock latency did, from 1.42 to 1.51 ns. No repair of it was tried.
 
 The stricter antenna reading of the partition's GDS no longer finds a gate inside an SRAM. The
 243 diodes below the SRAM inputs cleared the 248.4 behind ``A_ADDR[7]``, and two gates of the
@@ -138,9 +141,144 @@ top's ECO was run again from its repaired stage at 03:50.
 The ECO stage then passed: one repeater beside that driver, 12 detour buffers, 34 nets routed
 again with 0 violations, setup +0.476 ns and hold +0.068 ns at slow and +0.032 ns at fast on
 its extracted wires. Read with the final stage's clock-net walk on those wires, no clock net of
-the top is over 0.30 ns. The second ECO round was running when the session ended the run, so
-the top has no diode or final stage, GDS, sign-off, trunk check or stricter antenna reading.
+the top is over 0.30 ns. The session ended in the second ECO round. The next session found
+the build folder with matching stamps and went on from the ECO database at 05:13, at
+``THREADS=10``.
 
-Not run on signoff-13: the top's later stages and everything after them, flat and boundary
-timing, ``make handoff``, the floorplan checks and the scan shift simulation on the new
-placed databases.
+The second ECO round had nothing to repair and routed 20 nets again with 0 violations. The
+diode stage placed 101 diodes, 89 beside repair and detour buffers that partition outputs
+drive and 12 at inputs of the route and statistics SRAMs, and routed them with 0 violations.
+
+=====================  ==========  ==========
+Stage                  eco         final
+=====================  ==========  ==========
+Setup WNS, slow (ns)   +0.476      +0.471
+Hold WNS, slow (ns)    +0.068      +0.203
+Hold WNS, fast (ns)    +0.032      +0.047
+=====================  ==========  ==========
+
+::
+
+    RESULT ntg_top final insertion_slow_ns mean 2.875 min 2.688 max 3.076 skew 0.388 (latest edge, 5006 registers)
+    RESULT ntg_top final partition_clock_pin u_port0 1.249 ns
+    RESULT ntg_top final partition_clock_pin u_port3 1.125 ns
+    RESULT ntg_top final sram_advance u_route.u_table.u_macro 0.983 ns (SRAM clock 1.916, mean of 74 flops around it 2.899)
+    RESULT ntg_top final sram_advance u_stats.u_table.u_macro 0.754 ns (SRAM clock 1.990, mean of 138 flops around it 2.744)
+    RESULT ntg_top final clock_slew worst 0.277 ns, 0 nets over 0.400 ns
+
+Trunk pin access
+----------------
+
+On the first final top the trunk check failed as on signoff-12, on one Metal4 wire of each
+``clk_partition_u_port`` net, 0.20 um wide and 2.20 um long, where the router enters the
+partition's ``clk`` pin from the trunk on a path without the rule. The diode stage now encodes
+such a path again with the trunk rule (5ac380a). That first version widened the paths after its
+route and read the area with the router's checker, which found nothing. The top's sign-off
+then failed ``routing`` on it:
+
+::
+
+    FAIL  routing      4 of 5 items passed, 1642 s
+            fail rules/Metal_Spacing/Metal4: 3 in .../routing/violations.txt: clk_partition_u_port16616 and cpl_out_data[79] at 2585.090 1599.360 um, ...
+
+A jog of ``cpl_out_data[79]`` stood 0.18 um from the widened edge, against 0.24 um for a wire
+of 0.40 um. The router's checker, run with the trunks released, reads a path with a rule at
+the default width, as the held-trunk comment in ``reroute.tcl`` already records for the
+router. The stage now widens the paths before the trunks are held, so the router sees them at
+0.40 um, routes again every signal net with a shape on the same layer closer than the rule's
+spacing, and measures that spacing from the shapes once more after the route, stopping on any
+net it finds (aef943b). On the ECO round's database with the four paths widened, the scan
+finds ``cpl_out_data[79]`` alone, the net that sign-off named. The stage was run again from
+there:
+
+::
+
+    RESULT ntg_top diodes trunk_rule_paths 4 clk_partition_u_port06615 clk_partition_u_port16616 clk_partition_u_port26617 clk_partition_u_port36618
+    RESULT ntg_top diodes trunk_neighbours 1 {cpl_out_data\[79\]}
+    RESULT ntg_top diodes rerouted_nets 104
+    RESULT ntg_top diodes drc_violations 0
+    RESULT ntg_top diodes trunk_spacing_violations 0
+
+The final stage's figures did not move. ``make check-trunks`` passes at both levels:
+
+::
+
+    PASS trunk_width              12813 um of trunk wire on Metal4 and Metal5, none below 0.40 um
+    check_trunks: all passed
+
+The two sign-off runs on the first final top were stopped once its fault was known. The second
+had passed 25 checks by then, among them ``slack``, ``electrical`` and ``power``.
+
+Sign-off and checks of the top
+------------------------------
+
+Sign-off of the top (``signoff run signoff/ntg_top.toml -j 8 --record``, 49 minutes) gives
+SIGNOFF OPEN with 29 checks passed, open only on ``levels``, because the partition's run is
+OPEN on its mutants. Its figures against signoff-9, the last top with a sign-off, which had
+the earlier reset:
+
+===================================  ==============  ==============
+Top sign-off                         signoff-9       signoff-13
+===================================  ==============  ==============
+Setup slack, slow (ns)               +0.445          +0.471
+Hold slack (ns)                      +0.088          +0.083
+Power (mW)                           150.23          149.66
+Static IR drop                       0.07%           0.070%
+Cell area (um2)                      601,283         598,977
+Wire length (m)                      3.67            3.62
+Synthesized cells                    18,532          18,471
+===================================  ==============  ==============
+
+Sign-off reads a clock latency of 2.76 ns and a skew of 0.361 ns over the top's own
+registers, and a port skew of 0.141 ns.
+
+Flat timing (``make flat-timing``) passes in both modes at both corners: setup +0.996 ns and
+hold +0.160 ns at slow, hold +0.072 ns at fast in the functional mode. Its latest clock edges
+give a skew of 0.388 ns over the top's ``clk`` registers, 0.219 ns for ``aclk`` with its
+``clk`` partners, and 0.341 to 0.538 ns for each partition's facing registers with the top's.
+
+Boundary timing (``make boundary-timing``) passes at fast and fails at slow in both modes:
+
+::
+
+    BOUNDARY func slow_1p08V_125C setup: 1076 pins, worst difference +0.940 ns (u_port3/lane_tx_valid), 10 above the 0.400 ns margin
+    BOUNDARY func slow_1p08V_125C hold: 1076 pins, worst difference +0.021 ns (u_port1/cfg_rdata[5]), 0 above the 0.040 ns margin
+    BOUNDARY shift slow_1p08V_125C setup: 1072 pins, worst difference +0.930 ns (u_port2/lane_rx_ready), 10 above the 0.400 ns margin
+    BOUNDARY func fast_1p32V_m40C setup: 1076 pins, worst difference +0.384 ns (u_port3/lane_tx_valid), 0 above the 0.400 ns margin
+
+The ten pins are ``lane_tx_valid`` and ``lane_rx_ready`` of each partition (0.93 to 0.94 ns)
+and ``cpl_out_data[18]`` of ``u_port0`` and ``u_port1`` (0.403 and 0.408 ns). The partition's
+view keeps each clock-to-output arc at its earliest path, so that the top's hold check is
+right, and its slow view reports the latest path up to 1.04 ns longer
+(``output_setup_short_ns 1.040``). Read flat, the latest path to ``u_port3/lane_tx_valid``
+starts at the partition's reset synchronizer (``u_reset_sync.u_sync.stage2``) and takes
+2.79 ns from the partition's ``clk`` pin, through two gates and the output buffer; the view's
+arc gives 1.89 ns. Flat timing holds these paths and passes. This check had not run on the
+current RTL before, since no top of it had a sign-off. It stands in ``signoff/pending`` as
+``boundary_timing``.
+
+``make handoff`` wrote and read back every view of both levels. Its reports from the hand-off
+files alone give the top setup +1.139 ns and hold +0.203 ns at slow and +0.073 ns at fast in
+the functional mode.
+
+The stricter antenna reading (``make check-antennas``, about an hour for both levels side by side)
+marks on the top's GDS the same two gates as on the partition's, inside the partition cell,
+and none of the top's own. Signoff-9's top had failed at 216.5 inside the statistics SRAM:
+
+::
+
+    ANTENNA GATE ntg_top at 352.660 747.110 um: ratio 201.1 (Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2)
+    ANTENNA GATE ntg_top at 573.385 720.260 um: ratio 200.9 (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2)
+    ANTENNA FAIL ntg_top: 4 gate shapes over the limit, worst ratio 201.1
+
+The coordinates are those of the partition cell, where the deck reports the markers once for
+its four copies. A first reading of the top was given an output folder relative to the working
+folder, which KLayout took from the GDS's folder, and it ended without a report after
+57 minutes, as a failure.
+
+.. image:: images/signoff-13_ntg_top_routed.png
+   :width: 600
+
+The floorplan checks pass on both placed databases (51 items), and the scan shift simulation
+passes at both levels: 8 chains of 849 to 853 flops in the partition and 8 chains of 4,022
+to 4,038 flops at the top (4,103 shifts).

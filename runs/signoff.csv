@@ -2,19 +2,19 @@ name,figure,value
 ntg_top,bench_packet_cycles,32
 ntg_top,bench_workload_end_ns,61345
 ntg_top,bench_workload_start_ns,49345
-ntg_top,cell_area_um2,601283
+ntg_top,cell_area_um2,598977
 ntg_top,core_area_um2,1.08014e+07
 ntg_top,die_area_um2,1.10914e+07
-ntg_top,excepted_endpoints,10140
+ntg_top,excepted_endpoints,10154
 ntg_top,exceptions,12
-ntg_top,hold_slack_ns,0.087837
+ntg_top,hold_slack_ns,0.082757
 ntg_top,max_delays_ns,50
 ntg_top,period_ns,10
-ntg_top,power_mw,150.229
-ntg_top,setup_slack_ns,0.44486
-ntg_top,synth_cells,18532
-ntg_top,timed_endpoints,31432
-ntg_top,wire_length_um,3.67027e+06
+ntg_top,power_mw,149.657
+ntg_top,setup_slack_ns,0.470956
+ntg_top,synth_cells,18471
+ntg_top,timed_endpoints,31443
+ntg_top,wire_length_um,3.62297e+06
 port_engine,bench_packet_cycles,32
 port_engine,bench_workload_end_ns,61345
 port_engine,bench_workload_start_ns,49345

@@ -8,23 +8,22 @@ table. The top `ntg_top` holds four copies of the hardened partition `port_engin
 completion crossbar, the expected-route table, statistics, time-codes and the AXI4-Lite
 registers. Each partition has three SRAMs and the top two, 14 in all.
 
-![ntg_top as routed in run signoff-9: the top's units and two SRAMs in the north strip, four port_engine partitions along the south edge](runs/images/signoff-9_ntg_top_routed.png)
+![ntg_top as routed in run signoff-13: the top's units and two SRAMs in the north strip, four port_engine partitions along the south edge](runs/images/signoff-13_ntg_top_routed.png)
 
-**Not signed off.** The core reset was changed after the layout of runs
-[signoff-8](runs/signoff-8.rst) and [signoff-9](runs/signoff-9.rst): the logic of both levels
-is now cleared only just after a clock edge, while every SRAM's inputs are held (see below).
-The partition of this RTL was last laid out in run [signoff-13](runs/signoff-13.rst), from
-synthesis at commit b5dba18 with the clock-path slew repairs and the SRAM input diodes. Its
-sign-off gives SIGNOFF OPEN on `mutants` alone (25 of 30 against a bar of 26), its worst clock
-net reads 0.337 ns against the SDC's 0.4 ns, and the stricter antenna reading finds two gates
-at 201.1 and 200.9 against its limit of 200 (see Known issues). The top of signoff-13 was
-routed on that partition and taken through its first ECO round with DRC 0, but its run was
-stopped in the second round, so it has no GDS and no sign-off. The top of signoff-12 reached
-its GDS without these repairs, and its layout reads 0.559 ns of clock slew at the `axi_aclk`
-root buffer. The last top with a sign-off is signoff-9's, built at commit 9c2b9ac with the
-reset that races, and the top's figures below are its. The project's trunk check fails that top
-on 12 short Metal4 wires at 0.20 um where the trunk meets each partition's `clk` pin; on
-signoff-12's top, with the partition's pin on a track, it fails on 4.
+**Not signed off.** Run [signoff-13](runs/signoff-13.rst) laid out both levels of the current
+RTL from synthesis at commit b5dba18, with the edge-aligned core reset, the clock-path slew
+repairs, the SRAM input diodes and, at the top, the trunk width at the partition clock pins
+(commit aef943b). The partition's sign-off gives SIGNOFF OPEN on `mutants` alone (25 of 30
+against a bar of 26), and the top's SIGNOFF OPEN on `levels` alone, which is open because the
+partition is. Every other check passes, 28 in the partition and 29 at the top. The trunk check
+passes at both levels, no clock net is over the SDC's 0.4 ns (0.337 ns in the partition and
+0.277 ns at the top), and flat timing passes in both modes at both corners. The misses are the
+partition's mutants, boundary timing at the slow corner, where the partition's view reads up to
+0.94 ns more setup slack at its lane outputs than flat timing does, the stricter antenna
+reading at two gates of the partition (201.1 and 200.9 against 200, in each of the four copies
+at the top), and two of the plan's clock figures, the partition's facing-register
+insertion (1.614 ns against 1.6 ns) and its stream-table SRAM clock advance (1.12 ns against
+1.1 ns).
 
 Release 1.0 (commit b972e8a, run [release-1.0](runs/release-1.0.rst)) is the last layout signed
 off at both levels: SIGNOFF PASS for `port_engine` (30 checks) and `ntg_top` (31),
@@ -34,7 +33,7 @@ build. It runs at commit 4b6a4ca, where `make eco-ntg_top` builds it and
 `make signoff-ntg_top_eco` signs it off.
 
 Since release 1.0 the design has had these changes. The layout of signoff-8 and signoff-9 has
-all but the core reset and the last four, and the partition of signoff-13 has them all.
+all but the core reset and the last five, and the layout of signoff-13 has them all.
 
 - **Disconnect at character 0 (RTL).** A packet whose disconnect rule has PARAM 0 is no longer
   started in the free slot after another packet's end marker, where its path and stream bytes
@@ -80,6 +79,10 @@ all but the core reset and the last four, and the partition of signoff-13 has th
   input, which `check_antennas` cannot see. A diode is placed straight below each untied SRAM
   input at global routing (243 in the partition, 118 at the top), and the top's diode stage
   adds one where a repair buffer cut a pin off from its diode.
+- **Trunk width at the partition clock pins.** The router enters each partition's `clk` pin
+  from the trunk on a 2.2 um path at the default width. The top's diode stage gives that path
+  the trunk rule before the trunks are held, routes again any signal wire closer to it than the
+  rule's spacing, and measures that spacing from the wires' shapes after the route.
 
 **RTL freeze: commit 56351f0.** The RTL has changed three times since: in the top's scan wiring
 (commit ffec2da, before release 1.0), in the repairs above (commit 636a243) and in the core
@@ -97,22 +100,22 @@ shorter strip (runs signoff-1 and trial-9), so the die is now 5,599.68 x 1,980.7
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.339 ns in sign-off (signoff-13); ntg_top +0.445 ns in sign-off, +0.733 ns in flat timing, on the earlier reset | signoff-13, signoff-9 |
-| Hold, slow and fast | at least 0 | port_engine +0.092 ns in sign-off (signoff-13); ntg_top +0.088 ns in sign-off, flat timing +0.135 ns at slow and +0.073 ns at fast, on the earlier reset | signoff-13, signoff-9 |
+| Core clock at slow, 1.08 V, 125 °C, OCV and aging derate | 10 ns, setup slack at least 0 | port_engine +0.339 ns in sign-off; ntg_top +0.471 ns in sign-off, +0.996 ns in flat timing | signoff-13 |
+| Hold, slow and fast | at least 0 | port_engine +0.092 ns in sign-off; ntg_top +0.083 ns in sign-off, flat timing +0.160 ns at slow and +0.072 ns at fast | signoff-13 |
 | Throughput | 32 cycles per 62-byte packet | 32.00 (`FIGURE packet_cycles`) | bench `test=workload` |
 | Utilization per partition | 56% | 56.2% routed, without fill | signoff-13 |
-| Partition clock insertion | mean at most 1.6 ns at slow (the plan's budget, derived from the boundary's OCV cost) | 1.51 ns in sign-off; facing registers 1.61 ns mean, 1.53 to 1.79 ns, and all registers 1.66 ns mean, 1.45 to 1.89 ns, in the final stage | signoff-13 |
-| Top clock skew | 0.60 ns at slow (the plan's target, from the setup and hold budgets) | top `clk` registers 0.405 ns, `aclk` with its `clk` partners 0.275 ns, each partition's facing registers with the top's 0.512 to 0.561 ns (latest edges, flat timing) | signoff-9 |
-| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.66, 0.67 and 1.12 ns, **missed** by 0.02 ns at the stream table (signoff-13, final stage); top 0.99 and 0.92 ns (signoff-9) | signoff-13, signoff-9 |
-| Cells per port engine | 18,000 estimated, at most 36,000 | 30,875 synthesized (signoff-12); the top 18,477 synthesized (signoff-12) | signoff-12 |
+| Partition clock insertion | mean at most 1.6 ns at slow, in sign-off and for the facing registers in the final stage (the plan's budget, derived from the boundary's OCV cost) | 1.51 ns in sign-off; facing registers 1.614 ns mean, 1.532 to 1.792 ns, **missed** by 0.014 ns; all registers 1.66 ns mean, 1.45 to 1.89 ns, in the final stage | signoff-13 |
+| Top clock skew | 0.60 ns at slow (the plan's target, from the setup and hold budgets) | top `clk` registers 0.388 ns, `aclk` with its `clk` partners 0.219 ns, each partition's facing registers with the top's 0.341 to 0.538 ns (latest edges, flat timing) | signoff-13 |
+| SRAM clock advance | 0.6 to 1.1 ns (the plan's range) | partition 0.66, 0.67 and 1.12 ns, **missed** by 0.02 ns at the stream table; top 0.98 and 0.75 ns (final stage) | signoff-13 |
+| Cells per port engine | 18,000 estimated, at most 36,000 | 30,875 synthesized; the top 18,471 synthesized | signoff-13 |
 | Die | about 3:1 | 5,599.68 x 1,980.72 um, 2.83:1 (strip of 96 rows after the freeze) | signoff-2 |
-| Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan`, signoff-8 |
-| Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-9 |
-| Scan | full scan, 8 chains per partition | 8 chains of 849 to 853 flops per partition; 8 top chains of 4,022 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both placed levels | signoff-12, `make scan-shift` |
-| Power and static IR drop | 3% (1.5% per level) | port_engine 32.0 mW, 0.05% (signoff-13); ntg_top 150.2 mW with its partitions, 0.07% (signoff-9) | signoff-13, signoff-9 |
-| Clock-path slew | at most 0.4 ns on every clock pin (the SDC) | partition 0.337 ns at worst, extracted at slow in the final stage (signoff-13); top: see Known issues | signoff-13 |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | partition: 30 trunk nets from `clk` to all 146 clock gates, every one with the rule, no wire below Metal4 longer than the 6 um pin drop (signoff-13). Top: 50 trunk nets from `clk` and `axi_aclk` to all 68 clock gates and partition `clk` pins, every one with the rule; **missed** on 12 Metal4 wires at 0.20 um, 0.92 to 1.46 um long, three where each `clk_partition_u_port` net meets its partition's pin | signoff-13, signoff-9, `check_trunks` |
-| Sign-off | SIGNOFF PASS at both levels | port_engine of the current RTL: SIGNOFF OPEN, 28 checks passed, open on `mutants` (signoff-13, with `--record`). ntg_top of the current RTL: not run; on the earlier reset SIGNOFF OPEN, 29 passed, open on `levels` (signoff-9). Release 1.0: PASS at both levels | signoff-13, signoff-9, release-1.0 |
+| Channels between partitions | plain, at most 30 um | 29.76 um, no top cell inside | `check_floorplan`, signoff-13 |
+| Layers | partitions Metal1 to TopMetal1, top to TopMetal2 | as planned | signoff-13 |
+| Scan | full scan, 8 chains per partition | 8 chains of 849 to 853 flops per partition; 8 top chains of 4,022 to 4,038 flops, from `scan_in` through partitions 0 to 3 and then the top's own segment; the shift simulation passes at both placed levels | signoff-13, `make scan-shift` |
+| Power and static IR drop | 3% (1.5% per level) | port_engine 32.0 mW, 0.05%; ntg_top 149.7 mW with its partitions, 0.07% | signoff-13 |
+| Clock-path slew | at most 0.4 ns on every clock pin (the SDC) | partition 0.337 ns and top 0.277 ns at worst, extracted at slow in the final stage | signoff-13 |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | every clock net to the last gating level | partition: 30 trunk nets from `clk` to all 146 clock gates. Top: 46 trunk nets from `clk` and `axi_aclk` to all 68 clock gates and partition `clk` pins. At both levels every trunk net has the rule, no trunk wire is below 0.40 um and no wire below Metal4 is longer than the 6 um pin drop | signoff-13, `check_trunks` |
+| Sign-off | SIGNOFF PASS at both levels | port_engine: SIGNOFF OPEN, 28 checks passed, open on `mutants`. ntg_top: SIGNOFF OPEN, 29 passed, open on `levels`, since the partition is open. Both with `--record`. Release 1.0: PASS at both levels | signoff-13, release-1.0 |
 
 Figures are from the run records in [runs/](runs/runs.rst), at the slow corner with the SDC's
 derates unless stated.
@@ -122,27 +125,22 @@ derates unless stated.
 A level with an open item is not signed off. Open items stand in `signoff/pending` with their
 figures:
 
-- **Top layout of the current RTL** (run [signoff-13](runs/signoff-13.rst)). The edge-aligned
-  core reset and the clock-path slew repairs change every stage of both levels. The partition
-  is laid out and signed off up to its mutants (below). The top was built from its floorplan on
-  the partition's new views, routed and repaired with DRC 0, and its first ECO round passed
-  (setup +0.476 ns, hold +0.068 ns at slow and +0.032 ns at fast, extracted). The run was
-  stopped in its second ECO round. Its diode and final stages, GDS, sign-off, hand-off views,
-  flat and boundary timing, trunk check and stricter antenna reading have not run. The top's
-  rows above are signoff-9's, on the earlier reset.
-- **Top clock trunks at the partition pins** (`trunks_top`). The trunk check fails signoff-9's
-  final top on 12 Metal4 wires at 0.20 um against the rule's 0.40 um, 0.92 to 1.46 um long,
-  three on each `clk_partition_u_port` net where it meets its partition's `clk` pin (a Metal4
-  pin of 0.40 x 2.00 um). With the partition's pin on a Metal4 track the trunk now runs
-  straight down the pin's track at 0.40 um, and the check on the new top's final database
-  finds one wire on each of those nets, 0.20 um wide and 2.20 um long, where the router's pin access
-  enters the pin at the default width. No fix is in the flow yet. Every other trunk wire
-  passes.
+- **Boundary timing at the slow corner** (`boundary_timing`). `make boundary-timing` fails
+  signoff-13 in both modes at slow on 10 partition pins whose view reads more setup slack than
+  flat timing by over the 0.40 ns margin. At `lane_tx_valid` and `lane_rx_ready` of every
+  partition the difference is 0.93 to 0.94 ns, and at `cpl_out_data[18]` of `u_port0` and
+  `u_port1` 0.403 and 0.408 ns. The partition's view holds each clock-to-output arc at its
+  earliest path, for hold, and its slow view reports the latest path up to 1.04 ns longer
+  (`output_setup_short_ns`). Read flat, the latest path to `u_port3/lane_tx_valid` starts at
+  the partition's reset synchronizer and takes 2.79 ns from the `clk` pin, where the view's arc
+  gives 1.89 ns. Flat timing, which holds these paths, passes with 0.996 ns of setup slack, and
+  the fast corner passes the check. No fix is in the flow yet.
 - **Partition mutants** (`port_engine:mutants:all`). The benches catch 25 of 30 mutants against
-  the bar of 26, and 19 of 20 in control logic (signoff-12, as in signoff-8 to signoff-11). The
+  the bar of 26, and 19 of 20 in control logic (signoff-13, as in signoff-8 to signoff-12). The
   five survivors were drawn on the current RTL. Design review rows 39, 41, 42 and 43 argue four
   of them from the RTL, and row 54 the core reset's `held_q` stuck at 1, which matters only for
   a core reset shorter than the partition ever receives. None is proved.
+
 Other notes:
 
 - The bench has twelve runs, the most that sign-off takes, so two of them run two tests each
@@ -165,7 +163,7 @@ Other notes:
   and one is the core reset's `held_q` stuck at 1, which matters only for a core reset shorter
   than the partition ever receives (row 54).
 - The top's deck runs the kit's main rules, with the partition as a black box, and passes
-  (signoff-9). The extra rules are left out at the top, as a release of over
+  (signoff-13). The extra rules are left out at the top, as a release of over
   10,000 cells does: on the flat die they ran for over three hours without a verdict
   (signoff-4). The partition's deck runs them and passes. The density rules were not run at
   either level.
@@ -173,12 +171,13 @@ Other notes:
   budget and Clocking). The first plan asked for a skew of 0.30 ns, at which no path needs a hold
   delay cell, and an SRAM advance of about 0.8 ns. The skew target is now 0.60 ns, a sixth of
   the smallest setup share, with hold repaired, and the advance 0.6 to 1.1 ns, from the SRAM
-  input hold. The signoff-9 tree meets both (table above), with setup and hold met in
-  sign-off and flat timing.
-- Flat timing reports 2,281 drivers without parasitics at the top and does not judge them. The
-  partition's 533 drive no load (clock tree dummy loads, unused SRAM outputs, the RTL's scan
-  stand-in outputs and two unread inputs, doc/integration.rst); the top's 157 are not sorted yet,
-  so any of its flat-timing figures on those nets would be estimates. Each
+  input hold. The signoff-13 tree meets the skew target, and the advance at every SRAM but the
+  partition's stream table (table above), with setup and hold met in sign-off and flat timing.
+- Flat timing reports 2,267 drivers without parasitics at the top of signoff-13 and does not
+  judge them. Of each partition's, the hand-off finds 528, none on a routed net (clock tree dummy
+  loads, unused SRAM outputs, the RTL's scan stand-in outputs and two unread inputs,
+  doc/integration.rst); the top's own are not sorted yet, so any of its flat-timing figures on
+  those nets would be estimates. Each
   level's sign-off judges its own annotation.
 - The flow's repair round repairs hold before its second slew pass, whose buffers then speed up
   padded paths (the top read -0.059 ns at fast after it); the second ECO round repairs hold again.
@@ -192,8 +191,8 @@ Other notes:
   stage (`diodes`) adds those that the repair and ECO buffers left out. `make check-antennas`
   runs the kit's antenna deck with a diffusion counted only from the layer that joins it, on
   both levels' GDS. It failed signoff-6's top on 9 ECO buffers with no diode (ratios up to 859
-  against 200), which the kit's own deck and sign-off's antenna check pass; what remains is the
-  open item above.
+  against 200), which the kit's own deck and sign-off's antenna check pass; what remains is
+  listed under Known issues.
 - Sign-off reads the flow platform's copies of the typical and fast cell views, and the flow and
   the hand-off the kit's own, whose fast hold is the more pessimistic (0.065 against 0.082 ns on
   the partition, read by the hand-off's reports on signoff-6).
@@ -202,8 +201,7 @@ Other notes:
   as the integration notes describe. No LVS has compared these netlists with the hand-off GDS.
 - The size limits of sign-off, 36,000 cells for `port_engine` and 24,000 for `ntg_top`, are
   twice the requirements' estimates, as the specification intends; the current RTL synthesizes
-  to 30,875 and 18,477 cells (the partition's sign-off in signoff-11, the top's synthesis report
-  in signoff-10).
+  to 30,875 and 18,471 cells (the sign-off runs of signoff-13).
 
 ## Known issues
 
@@ -216,20 +214,15 @@ they are listed here by sign-off's names, and not in `signoff/pending`:
   limit of 200: `u_inflight/_3467_` at 201.1 from Metal5 up and `u_inflight/_3427_` at 200.9
   from Metal4 up (signoff-13). The diodes below the SRAM inputs cleared the 248.4 inside the
   expected-sequence SRAM that signoff-12 had. Sign-off's antenna check passes the partition.
-- `ntg_top:antenna`, in the same reading. Signoff-9's top failed at 216.5 on a gate inside
-  the statistics SRAM, from Metal3 up. No top of the current RTL has been read: signoff-12's
-  has no diodes at its SRAM inputs, and signoff-13's has no GDS.
-- `ntg_top:electrical:slew/*`, the SDC's 0.4 ns on clock paths, at every corner of both modes.
-  Signoff-12's top reads 0.559 ns at slow at the `axi_aclk` root buffer
-  (`clkbuf_0_axi_aclk/A`) and 0.460 ns at `clkbuf_near6569/A`, 4 pins at slow in each mode,
-  and one pin at typical and at fast. Signoff-13's routed top read 0.396 ns on its worst clock net,
-  and after its first ECO round no clock net is over 0.30 ns on the extracted wires; its
-  final stage has not run, and no sign-off has read it.
+- `ntg_top:antenna`, in the same reading. On the top's GDS of signoff-13 the deck marks the same
+  two gates inside the partition cell, so in each of its four copies, and no gate of the top's
+  own. Signoff-9's top had failed at 216.5 on a gate inside the statistics SRAM, which the SRAM
+  input diodes now protect.
 
 The SDC's 0.4 ns on clock paths is read by each level's final stage on its extracted wires at
-both corners (`RESULT ... final clock_slew`). Signoff-13's partition meets it, at 0.337 ns on
-its worst clock net, where signoff-12's partition read 0.624 ns at 28 pins of its gated
-subtrees.
+both corners (`RESULT ... final clock_slew`). Signoff-13 meets it at both levels, at 0.337 ns on
+the partition's worst clock net and 0.277 ns on the top's. Signoff-12 had read 0.624 ns at 28
+pins of the partition's gated subtrees and 0.559 ns at the top's `axi_aclk` root buffer.
 
 ## Using the repository
 
