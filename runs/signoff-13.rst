@@ -91,6 +91,11 @@ Cell area (um2)                      788,565         780,978
 Trunk nets (``check_trunks``)        43, pass        30, pass
 ===================================  ==============  ==============
 
+Once the top was finished, the partition's sign-off was run again on the same databases
+(``-j 6 --record``, 69 minutes beside the top's checks). It gave the same verdict, SIGNOFF
+OPEN with 28 checks passed and open only on ``mutants``, with the same five survivors and the
+same recorded figures.
+
 .. image:: images/signoff-13_port_engine_routed.png
    :width: 600
 
